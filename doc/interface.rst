@@ -1,0 +1,494 @@
+Interface
+=========
+
+MONTAGUE-TCL receives one trigger sector at a time on eight receive lanes and
+returns, for every track of the sector, the cluster it is linked to and that
+cluster's refined time. This document gives what is seen at the ports of
+``tcl_top`` and of the hardened tile ``tcl_tile``, fully enough to build a
+checker from. Cycle numbers count rising edges of ``core_clk`` unless another
+clock is named.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - direction
+     - clock
+     - use
+   * - ``core_clk``
+     - 1
+     - in
+     - ---
+     - core clock, 1.0 GHz
+   * - ``core_rst_n``
+     - 1
+     - in
+     - async
+     - core domain reset, active low
+   * - ``rx_clk``
+     - 1
+     - in
+     - ---
+     - receive word clock, 390.625 MHz, asynchronous to ``core_clk``
+   * - ``rx_rst_n``
+     - 1
+     - in
+     - async
+     - receive domain reset, active low
+   * - ``rx_lane_valid``
+     - 8
+     - in
+     - ``rx_clk``
+     - one valid bit per lane
+   * - ``rx_lane_data``
+     - 512
+     - in
+     - ``rx_clk``
+     - lane i in bits 64i+63 to 64i
+   * - ``hit_in_valid``, ``hit_in_data``
+     - 1, 256
+     - in
+     - ``core_clk``
+     - raw-hit through-bus from the west
+   * - ``hit_out_valid``, ``hit_out_data``
+     - 1, 256
+     - out
+     - ``core_clk``
+     - raw-hit through-bus to the east
+   * - ``link_valid``, ``link_data``
+     - 1, 64
+     - out
+     - ``core_clk``
+     - link list words
+   * - ``link_ready``
+     - 1
+     - in
+     - ``core_clk``
+     - link list flow control
+   * - ``lost_sectors``
+     - 8
+     - out
+     - ``core_clk``
+     - count of sectors dropped, wraps at 256
+   * - ``scan_en``
+     - 1
+     - in
+     - ---
+     - scan shift enable, 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - 24, 24
+     - in, out
+     - scan
+     - scan chains, see `Scan`_
+
+Records
+-------
+
+Tracks and clusters are 48-bit records. Angles count 4096 steps to a full
+turn. Times are unsigned in the time-layer unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - bits
+     - field
+   * - track
+     - 47:32
+     - time, unsigned
+   * -
+     - 31:20
+     - phi, unsigned
+   * -
+     - 19:8
+     - eta, two's complement
+   * -
+     - 7:4
+     - resolution class
+   * -
+     - 3:0
+     - flags, carried and not used
+   * - cluster
+     - 47:32
+     - time, unsigned
+   * -
+     - 31:20
+     - phi, unsigned
+   * -
+     - 19:8
+     - eta, two's complement
+   * -
+     - 7:0
+     - flags, carried and not used
+
+Four records are packed into three 64-bit words. The 192-bit block
+{R3, R2, R1, R0} holds record R0 in bits 47:0 and is sent as W0 = bits 63:0,
+W1 = bits 127:64 and W2 = bits 191:128. Every time field lies inside one word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - record in block
+     - word
+     - time bits in that word
+   * - R0
+     - W0
+     - 47:32
+   * - R1
+     - W1
+     - 31:16
+   * - R2
+     - W2
+     - 15:0
+   * - R3
+     - W2
+     - 63:48
+
+A last block with fewer than four records is sent as ceil(48n/64) words for
+n records, and the unused bits of its last word are ignored.
+
+Receive lanes
+-------------
+
+Lanes 0 to 3 carry tracks and lanes 4 to 7 carry clusters. Track i of a sector
+rides lane i mod 4 as that lane's record floor(i/4). Cluster j rides lane
+4 + (j mod 4) as that lane's record floor(j/4). A lane word is taken on a rising
+edge of ``rx_clk`` where its valid bit is 1.
+
+A packet is a header word followed by its payload words, sent on consecutive
+``rx_clk`` cycles. A word whose valid bit follows a cycle with the bit at 0 is
+a start word. A sector is one SECTOR packet on each of the eight lanes.
+
+.. list-table:: Header word
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63:60
+     - type: 1 SECTOR, 2 CONFIG
+   * - 59:44
+     - sector number (SECTOR only)
+   * - 43:8
+     - reserved, sent as 0 and ignored
+   * - 7:0
+     - record count of the sector, 0 to 128 (SECTOR only): tracks on lanes 0 to 3, clusters on lanes 4 to 7
+
+A lane whose sector has n records carries floor((n + 3 - k)/4) of them, where k
+is the lane's place in its group of four (lane mod 4), and its SECTOR packet has
+ceil(3m/4) payload words for m records. A full sector is 25 words on every lane.
+
+The sender starts the eight packets of a sector together, within two
+``rx_clk`` cycles of each other, and starts the next sector's packets only
+after the longest packet of this one has ended. Sectors start at least 64 ns
+apart. CONFIG packets ride lane 0 only, between the packets of two sectors.
+
+A sector is accepted when all eight packets have arrived whole, carry one
+sector number, the four track lanes carry one count, the four cluster lanes
+carry one count, and no count exceeds 128. Otherwise the sector is lost:
+nothing of it is linked and ``lost_sectors`` counts it once. A packet is
+broken when a start word arrives before its last payload word, or when its
+header has a type other than SECTOR on lanes 1 to 7 or other than SECTOR and
+CONFIG on lane 0. The start word that broke a packet is taken as the next
+header. The sector number is checked and otherwise unused; a chip sees every
+fourth sector number of its phi region, and the linker never chooses storage by
+it.
+
+A word that arrives while a lane's receive FIFO is full is dropped. The
+packets around it are then misread until the lane's next start word; the
+sectors affected are lost or linked wrongly. The FIFOs never fill while the
+sender keeps the rules above and ``link_ready`` is high, see `Link list`_.
+
+Configuration packet
+--------------------
+
+A CONFIG packet is a header and seven payload words. Its values are kept in a
+staging copy and take effect, whole, when the seventh word has arrived. A
+broken CONFIG packet changes nothing. At each lane-0 SECTOR header, the
+configuration in effect is bound to that sector, so a CONFIG packet applies to
+every sector whose lane-0 header follows the packet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - bits
+     - field
+   * - W0
+     - 11:0
+     - eta window, unsigned
+   * - W0
+     - 27:16
+     - phi window, unsigned
+   * - W1 to W4
+     - 16k+11 to 16k
+     - time window of class 4(w-1)+k, k = 0 to 3, unsigned
+   * - W5, W6
+     - 8k+4 to 8k
+     - weight of class 8(w-5)+k, k = 0 to 7, unsigned
+
+Other bits are ignored. After a core reset every window and weight is 0.
+
+Linking
+-------
+
+A track and a cluster are compatible when all three hold:
+
+- abs(eta_c - eta_t) <= eta window, eta as signed 12-bit values;
+- abs(dphi) <= phi window, with dphi = ((phi_c - phi_t + 2048) mod 4096) - 2048,
+  so that dphi runs from -2048 to 2047 and the test is symmetric across the wrap;
+- abs(t_c - t_t) <= the time window of the track's class.
+
+Only tracks with index below the sector's track count and clusters with index
+below its cluster count take part.
+
+Pass 1 uses each cluster's received time as t_c. For each cluster, W is the sum
+of the weights of its compatible tracks (weight by the track's class) and S is
+the sum of weight times track time over the same tracks. The refined time is
+floor(S / W), or the cluster's received time when W is 0. W fits 12 bits and S
+28 bits.
+
+Pass 2 applies the same test with the refined time as t_c. A track's best
+cluster is the compatible cluster with the smallest abs(t_c - t_t), the lower
+cluster index on a tie. A track with no compatible cluster is unmatched.
+
+Link list
+---------
+
+``link_data`` is taken by the receiver on a rising edge of ``core_clk`` where
+``link_valid`` and ``link_ready`` are both 1. While ``link_valid`` is 1 and
+``link_ready`` is 0, ``link_data`` holds its value. ``link_valid`` does not
+depend on ``link_ready`` in the same cycle.
+
+Sectors leave in the order they were accepted, and a sector's tracks in index
+order, two a word: track 2p in bits 31:0 and track 2p+1 in bits 63:32. A full
+sector is 64 words. A sector with no tracks gives no word.
+
+.. list-table:: Link, 32 bits
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31
+     - last: this is the sector's last track
+   * - 30
+     - matched
+   * - 29:23
+     - track index
+   * - 22:16
+     - best cluster index, 0 when unmatched
+   * - 15:0
+     - refined time of the best cluster, 0 when unmatched
+
+When the track count is odd, bits 63:32 of the last word are 0.
+
+At the full input rate (a full sector every 64 ns) the link list carries 64
+words every 64 cycles, so ``link_ready`` must be 1 in every cycle. At one
+sector every 100 ns the link list needs ``link_ready`` in at least 64% of the
+cycles. Back-pressure beyond that first stops the array, then the receive
+lanes at their next header, and then fills the receive FIFOs.
+
+Through-bus
+-----------
+
+``hit_out_valid`` and ``hit_out_data`` are ``hit_in_valid`` and
+``hit_in_data`` eight cycles later, one register stage in each tile. Nothing
+else reads the bus.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer in its own domain. Each is also carried into the other domain
+through a synchronizer of the same kind. Both must be held low for at least
+four cycles of the slower clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - effect
+   * - ``core_rst_n`` low
+     - the core domain is reset: sectors in flight and their links are
+       dropped, the configuration returns to 0, ``lost_sectors`` to 0,
+       ``link_valid`` and ``hit_out_valid`` are 0. The receive FIFOs are
+       emptied and lane words are dropped until the release has reached both
+       domains
+   * - ``rx_rst_n`` low
+     - the receive FIFOs are emptied and lane words are dropped. A sector that
+       any lane had started to deliver is lost and counted. Sectors already
+       accepted are linked as usual, and the configuration is kept
+   * - either release
+     - each lane discards words up to its first start word, which is taken as
+       a header
+
+Lane words are taken from the third rising edge of ``rx_clk`` after the later
+of the two releases (two synchronizer stages). A packet that starts earlier is
+discarded whole, because its later words are not start words.
+``hit_in_valid`` is not taken while the core domain is in reset, and the link
+list offers no word until a sector has been accepted after the release.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - resource
+     - requests
+     - outcome
+   * - cluster table write port (one per column)
+     - a receive word and a refined-time writeback
+     - the receive word is written first until the writeback entry is due,
+       five cycles before the pass-2 read of its row; then the writeback is
+       written and the receive word waits in its FIFO
+   * - track register set in a tile
+     - a load and a pass that still uses the set
+     - the load waits until the set's last pass-2 group has passed the tile
+   * - result registers of a set
+     - a readout and the next pass 2 of the same set
+     - the pass waits until the readout has ended
+   * - track table buffer, cluster table slot
+     - a new sector's packets and a sector that still uses the storage
+     - the lane holds the SECTOR header in its FIFO until the storage is free
+   * - link list
+     - ``link_ready`` low
+     - the word is held; readout stops, see `Link list`_
+
+Scan
+----
+
+Scan chains shift on ``core_clk`` or ``rx_clk`` with ``scan_en`` at 1, at
+100 MHz. Chain c, for c from 0 to 15, is on ``core_clk`` and runs through
+chain c mod 2 of tile floor(c/2) and then through a share of the top's own core
+registers. Chains 16 to 23 are on ``rx_clk``, one for each receive lane. Until
+insertion, ``scan_out`` is 0.
+
+Tile ports
+----------
+
+``tcl_tile`` has one clock, ``core_clk``, and takes ``core_rst_n`` from a top
+register, already synchronized. West and east ports face each other across the
+channel between neighbouring tiles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - edge
+     - use
+   * - ``clu_in_valid``, ``clu_out_valid``
+     - 1
+     - west, east
+     - cluster group present
+   * - ``clu_in_pass``, ``clu_out_pass``
+     - 1
+     - west, east
+     - 0 pass 1, 1 pass 2
+   * - ``clu_in_set``, ``clu_out_set``
+     - 1
+     - west, east
+     - register set of the sector
+   * - ``clu_in_group``, ``clu_out_group``
+     - 5
+     - west, east
+     - group index j; cluster 4j+c is in column c
+   * - ``clu_in_column_valid``, ``clu_out_column_valid``
+     - 4
+     - west, east
+     - cluster present in column c
+   * - ``clu_in_data``, ``clu_out_data``
+     - 192
+     - west, east
+     - cluster record of column c in bits 48c+47 to 48c; in pass 2 the time
+       field holds the refined time
+   * - ``sum_in_weight``, ``sum_out_weight``
+     - 48
+     - west, east
+     - W of column c in bits 12c+11 to 12c
+   * - ``sum_in_time``, ``sum_out_time``
+     - 112
+     - west, east
+     - S of column c in bits 28c+27 to 28c
+   * - ``hit_in_valid``, ``hit_out_valid``
+     - 1
+     - west, east
+     - through-bus
+   * - ``hit_in_data``, ``hit_out_data``
+     - 256
+     - west, east
+     - through-bus
+   * - ``tile_index``
+     - 3
+     - south
+     - place of the tile in the row, tied at the top
+   * - ``load_valid``, ``load_config``, ``load_set``
+     - 1, 1, 1
+     - south
+     - load bus word pair, configuration or tracks, target set
+   * - ``load_tile``, ``load_index``
+     - 3, 3
+     - south
+     - target tile (tracks only) and word pair index
+   * - ``load_data0``, ``load_data1``
+     - 64, 64
+     - south
+     - word pair
+   * - ``res_read``, ``res_set``, ``res_pair``
+     - 1, 1, 3
+     - south
+     - result read request
+   * - ``res_data``
+     - 48
+     - south
+     - results of tracks 2p (bits 23:0) and 2p+1 (bits 47:24)
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - 1, 2, 2
+     - south
+     - scan
+
+Load bus
+~~~~~~~~
+
+A configuration load is four word pairs, sent to every tile. Pair 0 holds
+CONFIG words W0 and W1, pair 1 W2 and W3, pair 2 W4 and W5, pair 3 W6 in
+``load_data0`` and the sector's track count in bits 7:0 of ``load_data1``. The
+count marks track i of tile t valid when 16t + i is below it, so tiles beyond
+the sector's tracks need no track load.
+
+A track load of tile t is six word pairs. Pairs 0 to 2 carry words 3t to 3t+2
+of lanes 0 (``load_data0``) and 2 (``load_data1``), pairs 3 to 5 the same words
+of lanes 1 and 3, so that tile t holds tracks 16t to 16t+15. Pair words
+follow the packing above; tile track 4r+l is record r of the tile's block on
+lane l.
+
+A word pair on the load bus at cycle T is used by groups on ``clu_in`` from
+cycle T+4 on.
+
+Cluster stream and sums
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each ``clu_out_*`` is ``clu_in_*`` one cycle later. For a pass-1 group on
+``clu_in`` at cycle T, ``sum_out_*`` at T+4 is ``sum_in_*`` at T+3 plus this
+tile's W and S for each column. In every other cycle the tile adds 0. Tile 0's
+``sum_in_*`` is tied to 0, so tile 7 gives each cluster's W and S eleven
+cycles after its group entered tile 0.
+
+Results
+~~~~~~~
+
+A pass-2 group with index 0 clears the set's results before it is applied. A
+``res_read`` at cycle T gives ``res_data`` at T+1, showing every pass-2 group
+that was on ``clu_in`` at T-4 or earlier. Each result is {matched, cluster
+index (7 bits), refined time (16 bits)}, matched in the top bit; an unmatched
+or invalid track reads 0.
+
+Tile reset
+~~~~~~~~~~
+
+While ``core_rst_n`` is low, ``clu_out_valid`` and ``hit_out_valid`` are 0 and
+the tile adds 0 to the sums. Register sets and results are not cleared.

@@ -1,0 +1,226 @@
+Specification
+=============
+
+MONTAGUE-TCL is the track-to-cluster timing linker of a trigger correlator. It
+takes a sector of up to 128 tracker tracks and 128 timing-layer clusters,
+refines each cluster's time as the weighted mean time of its compatible tracks,
+and links every track to its best cluster against the refined times. It is
+built in ASAP7 for a 1.0 GHz core clock as a top level, ``tcl_top``, holding
+eight hardened copies of one tile, ``tcl_tile``, eight SRAM macros and the top
+logic. Ports, formats and the linking rules are in :doc:`interface`; this
+document gives the structure, the schedule and the sizes that follow from them.
+
+Levels and clocks
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - planned cells
+   * - tile
+     - ``tcl_tile``
+     - ``u_tile0`` to ``u_tile7``
+     - 27,000
+   * - top
+     - ``tcl_top``
+     - one
+     - 17,000, tiles excluded
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - functional period
+     - shift period
+     - registers
+   * - ``core_clk``
+     - ``core_clk``
+     - 1.0 ns
+     - 10 ns
+     - tiles and all top logic but the receive write side
+   * - ``rx_clk``
+     - ``rx_clk``
+     - 2.56 ns
+     - 10 ns
+     - write side of the eight receive FIFOs
+
+The clocks are asynchronous. The modes are ``func`` and ``shift``
+(``scan_en`` at 1). The number of columns C, the clusters tested in one cycle,
+is 4. At C = 4 one cluster lane feeds one column and a full sector's two passes
+take 2 x 32 = 64 cycles, the time in which the receive lanes deliver one full
+sector.
+
+Data flow
+---------
+
+Each receive lane has an asynchronous FIFO (Gray-coded pointers, two-stage
+synchronizers). The unpacker parses the lane packets in the core domain,
+writes track words into the track table and cluster words into the cluster
+table as they arrive, passes CONFIG payload words to the configuration
+decoder, and accepts a sector once all eight packets are whole. The sector
+scheduler then loads the sector's tracks into a free register set of the tiles
+over the load bus, streams its clusters through the tile row four a cycle in
+pass 1, divides the column sums that leave tile 7 into refined times, writes
+them back over the clusters' time fields, streams the clusters again in pass
+2, and reads every track's best cluster out of the tiles into the link list.
+
+Storage
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - store
+     - macros
+     - organisation
+     - per sector
+   * - track table
+     - 4 x ``fakeram7_128x64``, single port
+     - buffers A and B (sector parity) x banks 0 and 1 (lanes 0-1 and 2-3);
+       row = 32 x (lane mod 2) + word
+     - 48 rows written and 48 read per bank
+   * - cluster table
+     - 4 x ``fakeregfile_128x64``, one read and one write port
+     - one macro per column (lane 4+c); four sector slots;
+       row = 32 x slot + word
+     - 24 rows written, 32 masked writebacks, 48 reads per column
+
+Buffers and slots follow a local count n of accepted sectors: buffer n mod 2,
+register set n mod 2, slot n mod 4. A slot is read until its sector's pass 2
+ends, by which time the next two sectors have begun to arrive, so four slots
+are kept. The SRAMs sit behind ``tcl_sram_sp`` and ``tcl_sram_1r1w``. Both
+macros have typical timing views only and carry a 10% derate, so their
+figures are estimates.
+
+Tile
+----
+
+A tile holds 16 tracks in each of two register sets. Per track and set it keeps
+time, phi, eta, valid and three values derived at load: the class's time window
+(12 bits), weight (5 bits) and weight times time (21 bits). Per set it keeps
+the eta and phi windows. The pair array has 16 x 4 comparators shared by both
+passes.
+
+.. list-table:: Tile pipeline, group on ``clu_in`` at cycle T
+   :header-rows: 1
+
+   * - cycle
+     - pass 1
+     - pass 2
+   * - T
+     - compare: 64 window tests from ``clu_in``
+     - compare: 64 window tests and abs(dt)
+   * - T+1
+     - carry-save sums of W and S per column
+     - smallest abs(dt) of the four columns per track
+   * - T+2
+     - carry-propagate
+     - update of the running best per track
+   * - T+3
+     - chain add with ``sum_in``, registered to ``sum_out`` at T+4
+     - result readable by ``res_read`` from T+4
+
+Word pairs on the load bus take two cycles to the register set: the first
+unpacks the records, the second looks up the class window and weight and forms
+weight times time. A pair at T is used by groups from T+4.
+
+Top units
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - job
+   * - receive FIFO x8
+     - ``tcl_rx_fifo``
+     - 65-bit words (start flag and data), 8 deep on track lanes, 16 on
+       cluster lanes
+   * - unpacker
+     - ``tcl_unpacker``
+     - lane parsers, sector acceptance, table writes, lost-sector count
+   * - configuration decoder
+     - ``tcl_config_decoder``
+     - staging copy, committed copy, one bound copy per buffer
+   * - track table
+     - ``tcl_track_table``
+     - four single-port macros, write by the unpacker, read by the load
+       sequencer, never both on one macro
+   * - cluster table
+     - ``tcl_cluster_table``
+     - four 1R1W macros and the write-port arbiter
+   * - sector scheduler
+     - ``tcl_sector_scheduler``
+     - set and pass order, load sequencer, stream generator
+   * - load sequencer
+     - ``tcl_load_sequencer``
+     - four configuration pairs, then six track pairs per tile that holds
+       tracks
+   * - stream generator
+     - ``tcl_stream_generator``
+     - reads three rows per four groups per column and assembles records
+   * - writeback
+     - ``tcl_writeback``, ``tcl_divider``
+     - four radix-4 divider lanes and the writeback queue per column
+   * - result collector
+     - ``tcl_result_collector``
+     - reads the tiles, packs links, drives the link list
+
+Unpacker
+~~~~~~~~
+
+Each lane parser is in one of four states: SYNC (after a reset, discarding
+words up to a start word), HEADER, DATA (payload words remaining) and DONE
+(waiting for the other lanes). A SECTOR header waits at the head of its FIFO
+until the lane's buffer (track lanes) or slot (cluster lanes) is free. Lane 0
+binds the committed configuration to the buffer when it takes the header.
+Each track bank takes one word a cycle, alternating between its two lanes when
+both have one. A cluster lane writes its column when the table grants the
+port. When all eight parsers are in DONE, the sector is accepted or lost, the
+local count advances on acceptance, and the parsers return to HEADER.
+
+Scheduling
+~~~~~~~~~~
+
+Passes go through the array in a fixed order: pass 1 of sector n, its pass 2,
+then pass 1 of sector n+1. A pass of a sector with m clusters is max(1,
+ceil(m/4)) groups on consecutive cycles. Pass 2 of a sector begins
+``PASS_DISTANCE`` = 32 cycles after its pass 1 began, so a full sector's pass 2
+follows pass 1 directly. The constraints on the start cycle S of pass 1 are:
+
+- load of the sector's set started L cycles before, with the set's last tile
+  loaded in time: S >= L + P + 13 + 5(t - 1) for t tiles holding tracks, where
+  P is the load bus register count, and S >= L + P + 8 for the configuration;
+- the array is free: the previous sector's pass 2 has ended.
+
+A load of set b waits until the last pass-2 group of the set's previous
+sector entered tile 0 at least eight cycles earlier, since the configuration
+reaches every tile at once. A pass 2 of set b waits until the readout of the
+set's previous sector has ended.
+
+Refinement
+~~~~~~~~~~
+
+Tile 7 gives the column sums of group j of a pass that entered tile 0 at S+j
+at cycle S+j+11. The four divider lanes compute floor(S/W) with two quotient
+bits a stage, 16 bits in eight stages after an input stage, and take the
+cluster's own time when W is 0. The result moves west in register stages to
+the cluster table, where it is one masked row write. A row needed by a pass-2
+group is read two cycles before the group enters tile 0, and the row W2 of a
+block holds the times of records R2 and R3, so the time of group j must be
+written by cycle S + j + 28.
+
+Readout
+~~~~~~~
+
+The result collector starts when the scheduler reports that a sector's last
+pass-2 group is on tile 0's ``clu_in``. It reads tile t no earlier than four
+cycles after that group reached it, eight pairs a tile from tile 0 up, for the
+tiles that hold tracks, and packs each pair into a link word. Requests run
+through a link FIFO with credit, so that ``link_ready`` can stop the readout
+at any cycle.

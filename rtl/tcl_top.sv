@@ -150,7 +150,7 @@ module tcl_top
     .word_valid   (config_word_valid),
     .word_index   (config_word_index),
     .word_data    (config_word_data),
-    .bind         (config_bind),
+    .bind_enable  (config_bind),
     .bind_buffer  (config_bind_buffer),
     .bound_config (bound_config)
   );

@@ -1,0 +1,90 @@
+# asap7 units: ps and fF
+
+# clocks
+create_clock -name core_clk -period 1000 [get_ports core_clk]
+create_clock -name rx_clk -period 2560 [get_ports rx_clk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# scan enable is held low in functional mode
+set_case_analysis 0 [get_ports scan_en]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the SRAMs have a typical view only
+set sram_cells [get_lib_cells {*/fakeram7_128x64 */fakeregfile_128x64}]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late 1.10 -cell_delay $sram_cells
+set_timing_derate -early 0.90 -cell_check $sram_cells
+set_timing_derate -late 1.10 -cell_check $sram_cells
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+set_load 10 [get_ports {hit_out_* link_valid link_data*}]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set rx [at_mean_arrival rx_clk]
+
+# receive lanes
+set_input_delay {*}$rx -max 1100 [get_ports rx_lane_*]
+set_input_delay {*}$rx -min 0 [get_ports rx_lane_*]
+
+# through-bus
+set_input_delay {*}$core -max 500 [get_ports hit_in_*]
+set_input_delay {*}$core -min 0 [get_ports hit_in_*]
+set_output_delay {*}$core -max 500 [get_ports hit_out_*]
+set_output_delay {*}$core -min 0 [get_ports hit_out_*]
+
+# link list
+set_input_delay {*}$core -max 400 [get_ports link_ready]
+set_input_delay {*}$core -min 0 [get_ports link_ready]
+set_output_delay {*}$core -max 400 [get_ports {link_valid link_data*}]
+set_output_delay {*}$core -min 0 [get_ports {link_valid link_data*}]
+
+# status and scan, 40% of the period outside
+set_output_delay {*}$core -max 400 [get_ports lost_sectors*]
+set_output_delay {*}$core -min 0 [get_ports lost_sectors*]
+set core_scan_in {}
+set core_scan_out {}
+set rx_scan_in {}
+set rx_scan_out {}
+for {set chain 0} {$chain < 24} {incr chain} {
+  set domain [expr {$chain < 16 ? "core" : "rx"}]
+  lappend ${domain}_scan_in [get_ports scan_in\[$chain\]]
+  lappend ${domain}_scan_out [get_ports scan_out\[$chain\]]
+}
+set_input_delay {*}$core -max 400 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 400 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_input_delay {*}$rx -max 1000 $rx_scan_in
+set_input_delay {*}$rx -min 0 $rx_scan_in
+set_output_delay {*}$rx -max 1000 $rx_scan_out
+set_output_delay {*}$rx -min 0 $rx_scan_out
+
+# asynchronous resets
+# Both resets are asserted at any time and released through two-stage
+# synchronizers in each domain, so the release only needs to settle within one
+# core period. The bound replaces the cycle relation and hold is not checked.
+set_input_delay {*}$core 0 [get_ports core_rst_n]
+set_input_delay {*}$rx 0 [get_ports rx_rst_n]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n rx_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n rx_rst_n}]
+
+# receive crossing
+# Write and read pointers cross as Gray codes through two-stage synchronizers,
+# and a FIFO entry is read only after the write pointer that covers it has
+# crossed, at least two core cycles after the entry was written. Bounding every
+# rx_clk to core_clk path (and the read pointer back) to one core period keeps
+# the pointer bits within one sample of each other and the entry settled before
+# it is read. Hold is not checked across the asynchronous boundary.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks core_clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_clk]
+set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk]

@@ -1,0 +1,125 @@
+Design review
+=============
+
+The plan was reviewed once before design work, by reviewers who had no part in
+it and read only the requirements and the plan. Each finding below names its
+failing case, the change made, and the bench run or flow run that covers it.
+Runs are the testbench runs of ``tb/tcl_tb.sv`` (``+test=NAME``) unless named
+otherwise. Findings R1 to R10 come from that review. Findings D1 to D5 were
+found while the specification was written and are handled the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 34 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - serious
+     - With the record fields in listed order, one cluster time in four
+       straddles two table rows. Writebacks then need 40 masked writes per
+       column and sector, the write port is busy 64 of 64 cycles, and groups
+       21 to 31 enter pass 2 before their refined time is written.
+     - The time field sits at bits 47:32 of both records, so every time lies
+       in one row and each writeback is one masked write.
+     - ``workload`` (every pair in window, every link compared with the
+       model); the stream generator asserts that no pass-2 row read comes
+       before the writeback of any time in that row.
+   * - R2
+     - serious
+     - A CONFIG packet decoded into live registers is picked up by the load of
+       the sector before it, when a short sector ends early on lane 0.
+     - A staging copy is committed when the packet is whole, and the committed
+       copy is bound to a sector's buffer at its lane-0 header.
+     - ``config_after_short``
+   * - R3
+     - serious
+     - A receive FIFO reset from one side only replays stale entries or keeps
+       taking words while the reader is in reset.
+     - Each reset is carried into the other domain, both pointer sets are
+       cleared while either is asserted, and each lane resynchronizes at its
+       first start word. An interrupted sector is lost and counted.
+     - ``rx_reset``, ``core_reset``; the four-state reset simulation.
+   * - R4
+     - serious
+     - At three columns the last link leaves at A + 208; at five or six,
+       pass 2 reads a refined time before it is written.
+     - C is fixed at 4. The first synthesis records the tile's cell count.
+     - First-synthesis record in ``runs/``.
+   * - R5
+     - serious
+     - A short sector after a full one waited for a full-length pass and an
+       eight-tile readout, 209 cycles after its last word.
+     - Passes take max(1, ceil(m/4)) groups and only the tiles holding tracks
+       are loaded and read.
+     - ``short_after_full``, ``random``; ``FIGURE latency_cycles`` in every
+       run, held to 200 by the goal ``bench_max_latency_cycles``.
+   * - R6
+     - serious
+     - Storage chosen by the header's sector number puts every sector of one
+       chip (n, n+4, n+8) into one buffer and slot.
+     - Buffers, register sets and slots follow a local count of accepted
+       sectors.
+     - ``step4``
+   * - R7
+     - minor
+     - The phi test abs(dphi mod 4096) is not symmetric across the wrap.
+     - dphi = ((phi_c - phi_t + 2048) mod 4096) - 2048, compared in magnitude.
+     - ``phi_wrap``; the model's own tests.
+   * - R8
+     - minor
+     - IR drop taken over the whole workload includes fill and drain.
+     - The workload prints ``full_start_ns`` and ``full_end_ns`` around its
+       steady part, and power is taken over that window.
+     - ``workload``; signoff power and ir at both levels.
+   * - R9
+     - minor
+     - The top's units count nearer 21,000 cells than 17,000.
+     - The first synthesis counts them; nothing is padded or cut.
+     - First-synthesis record in ``runs/``.
+   * - R10
+     - minor
+     - A 16-word cluster-lane FIFO has no margin when writebacks take every
+       write cycle of a 32-cycle burst.
+     - The receiver writes first until a writeback entry is due.
+     - ``workload`` at the full input rate; every receive FIFO asserts that no
+       word arrives while it is full.
+   * - D1
+     - minor
+     - At the full input rate there is no idle cycle between packets, so a
+       lane reset during sustained full-rate traffic cannot resynchronize
+       until the sender leaves a gap.
+     - None in the design. In the system a sector arrives every 100 ns, which
+       leaves 14 idle ``rx_clk`` cycles per sector. The interface states the
+       rule.
+     - ``rx_reset``, ``core_reset`` at the 100 ns cadence.
+   * - D2
+     - minor
+     - A packet that starts in the first ``rx_clk`` cycle after a reset release
+       loses its header to the synchronizer delay.
+     - None. The interface states that lane words are taken from the third
+       edge after the release and that such a packet is discarded whole.
+     - ``rx_reset``, ``core_reset`` send a sector in that cycle.
+   * - D3
+     - minor
+     - ``link_ready`` low for more than about a third of the cycles at the
+       100 ns cadence stops the array and then fills the receive FIFOs.
+     - None. The interface states the duty the receiver must give.
+     - ``backpressure``
+   * - D4
+     - minor
+     - The sector number in the header is otherwise unused, so a lane that
+       slips by one packet would go unnoticed.
+     - The eight headers of a sector must carry one sector number, or the
+       sector is lost and counted.
+     - Model tests; ``random``.
+   * - D5
+     - minor
+     - The full-rate latency budget of about 188 cycles leaves 12 cycles
+       against the limit of 200.
+     - Every stage on the path is counted in the specification's latency
+       table.
+     - ``workload``; ``FIGURE latency_cycles``.

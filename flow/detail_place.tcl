@@ -1,0 +1,9 @@
+source flow/common.tcl
+open_stage $out/repair.odb
+read_flow_constraints
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+write_db $out/place.odb
+write_def $out/place.def

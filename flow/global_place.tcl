@@ -1,0 +1,8 @@
+source flow/common.tcl
+open_stage $out/grid.odb
+read_flow_constraints
+
+set_routing_layers -signal [join $routing_layers -] -clock [join $routing_layers -]
+global_placement -timing_driven -density $place_density
+
+write_db $out/global_place.odb

@@ -1,0 +1,546 @@
+#!/usr/bin/env python3
+import argparse
+import random
+import sys
+from dataclasses import dataclass
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import tcl_model as model
+from tcl_model import Config, cluster_record, track_record
+
+ROOT = Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases"
+
+RX_PERIOD_NS = 2.56
+SECTOR_SPACING = 25
+CONFIG_LENGTH = 1 + model.CONFIG_WORDS
+LEAD_IN = 10
+TAIL = 20
+RESET_LENGTH = 6
+FULL = model.MAX_RECORDS
+
+LINK = "link"
+LOST = "lost"
+DROP = "drop"
+
+
+def slot_line(slot, offset=LEAD_IN):
+    # 100 ns is 625/16 rx_clk cycles
+    return slot * 625 // 16 + offset
+
+
+@dataclass
+class Sent:
+    number: int
+    tracks: list
+    clusters: list
+    start: int
+    last_line: int
+    lane0_last: int = 0
+    expect: str = LINK
+    status: str = None
+
+
+class Stimulus:
+    def __init__(self, rng):
+        self.rng = rng
+        self.control = []
+        self.valid = []
+        self.words = []
+        self.sent = []
+        self.configs = []
+        self.resets = []
+
+    def grow(self, length):
+        while len(self.valid) < length:
+            self.control.append(0)
+            self.valid.append(0)
+            self.words.append([0] * model.LANES)
+
+    def put(self, line, lane, word):
+        self.grow(line + 1)
+        if self.valid[line] >> lane & 1:
+            raise ValueError(f"lane {lane} already carries a word in line {line}")
+        self.valid[line] |= 1 << lane
+        self.words[line][lane] = word
+
+    def sector(self, start, number, tracks, clusters, packets=None, cut=None, expect=LINK,
+               status=None):
+        if packets is None:
+            unused = [self.rng.getrandbits(64) for _ in range(model.LANES)]
+            packets = model.sector_packets(number, tracks, clusters, unused)
+        last_line = start
+        for lane, words in enumerate(packets):
+            for offset, word in enumerate(words):
+                if cut is not None and start + offset >= cut:
+                    break
+                self.put(start + offset, lane, word)
+            length = len(words) if cut is None else min(len(words), cut - start)
+            last_line = max(last_line, start + length - 1)
+            if lane == 0:
+                lane0_last = start + length - 1
+        sent = Sent(number & 0xFFFF, tracks, clusters, start, last_line, lane0_last, expect, status)
+        self.sent.append(sent)
+        return sent
+
+    def config(self, start, config, noise=False):
+        extra = [self.rng.getrandbits(64) if noise else 0 for _ in range(model.CONFIG_WORDS)]
+        words = [model.header_word(model.CONFIG)] + config.words(extra)
+        for offset, word in enumerate(words):
+            self.put(start + offset, 0, word)
+        self.configs.append((start, start + len(words) - 1))
+        return start + len(words) - 1
+
+    def reset(self, start, core=False):
+        self.grow(start + RESET_LENGTH)
+        for line in range(start, start + RESET_LENGTH):
+            self.control[line] |= model.CORE_RESET if core else model.RX_RESET
+        self.resets.append((start, start + RESET_LENGTH - 1))
+
+    def finish(self):
+        self.grow(len(self.valid) + TAIL)
+
+    def lines(self):
+        return [model.rx_line(control, valid, words)
+                for control, valid, words in zip(self.control, self.valid, self.words)]
+
+
+def check_sender_rules(stimulus):
+    events = [(s.start, s.last_line, s.lane0_last, "sector") for s in stimulus.sent if s.expect != DROP]
+    events += [(start, end, end, "config") for start, end in stimulus.configs]
+    events.sort()
+    sector_end = lane0_end = sector_start = None
+    for start, end, lane0_last, kind in events:
+        if any(sector_start is not None and sector_start < first <= start for first, _ in stimulus.resets):
+            sector_end = lane0_end = sector_start = None
+        if kind == "sector":
+            if sector_start is not None and start - sector_start < SECTOR_SPACING:
+                raise ValueError(f"sector at line {start} is closer than 64 ns to the last")
+            if sector_end is not None and start <= max(sector_end, lane0_end):
+                raise ValueError(f"sector at line {start} starts before line {sector_end} has passed")
+            sector_start, sector_end = start, end
+        elif lane0_end is not None and start <= lane0_end:
+            raise ValueError(f"CONFIG at line {start} overlaps lane 0 up to line {lane0_end}")
+        lane0_end = lane0_last
+
+
+# record contents
+
+def random_config(rng, zero_weights=True):
+    weights = tuple(0 if zero_weights and rng.random() < 0.1 else rng.randint(1, 31)
+                    for _ in range(model.CLASSES))
+    return Config(eta_window=rng.randint(16, 400),
+                  phi_window=rng.randint(16, 400),
+                  time_windows=tuple(rng.randint(4, 160) for _ in range(model.CLASSES)),
+                  weights=weights)
+
+
+def random_counts(rng):
+    special = (0, 1, 2, 3, 4, 5, 127, 128)
+    pick = lambda: rng.choice(special) if rng.random() < 0.3 else rng.randint(0, FULL)
+    return pick(), pick()
+
+
+def clamp(value, low, high):
+    return max(low, min(high, value))
+
+
+def random_contents(rng, track_count, cluster_count, config):
+    centres = []
+    for _ in range(rng.randint(1, 6)):
+        phi = rng.choice((0, 4095, rng.randrange(4096)))
+        centres.append((rng.randint(-1800, 1800), phi, rng.randint(2000, 63000)))
+    eta_spread = config.eta_window * 3 // 2 + 1
+    phi_spread = config.phi_window * 3 // 2 + 1
+    time_spread = 200
+
+    def place():
+        if rng.random() < 0.15:
+            return rng.randint(-2048, 2047), rng.randrange(4096), rng.randrange(65536)
+        eta, phi, time = rng.choice(centres)
+        return (clamp(eta + rng.randint(-eta_spread, eta_spread), -2048, 2047),
+                (phi + rng.randint(-phi_spread, phi_spread)) % 4096,
+                clamp(time + rng.randint(-time_spread, time_spread), 0, 65535))
+
+    tracks = []
+    for _ in range(track_count):
+        eta, phi, time = place()
+        tracks.append(track_record(time, phi, eta, rng.randrange(16), rng.randrange(16)))
+    clusters = []
+    for _ in range(cluster_count):
+        eta, phi, time = place()
+        clusters.append(cluster_record(time, phi, eta, rng.randrange(256)))
+
+    # identical clusters give identical refined times and so ties in pass 2
+    if cluster_count >= 2 and rng.random() < 0.3:
+        for _ in range(rng.randint(1, 4)):
+            first, second = sorted(rng.sample(range(cluster_count), 2))
+            clusters[second] = clusters[first]
+    return tracks, clusters
+
+
+def spanned_contents(rng, count):
+    base = rng.randint(0, 65535 - 4095)
+    tracks = [track_record(base + rng.randint(0, 4095), rng.randrange(4096),
+                           rng.randint(-2048, 2047), rng.randrange(16), rng.randrange(16))
+              for _ in range(count)]
+    clusters = [cluster_record(base + rng.randint(0, 4095), rng.randrange(4096),
+                               rng.randint(-2048, 2047), rng.randrange(256))
+                for _ in range(count)]
+    return tracks, clusters
+
+
+def open_config(rng):
+    return Config(4095, 4095, (4095,) * model.CLASSES,
+                  tuple(rng.randint(1, 31) for _ in range(model.CLASSES)))
+
+
+# runs
+
+def build_workload(rng, stimulus):
+    end = stimulus.config(LEAD_IN, open_config(rng))
+    start = end + 3
+    number = rng.randrange(65536)
+    for index in range(40):
+        tracks, clusters = spanned_contents(rng, FULL)
+        stimulus.sector(start + index * SECTOR_SPACING, number + index, tracks, clusters)
+
+
+def lost_variant(rng, number, tracks, clusters):
+    unused = [rng.getrandbits(64) for _ in range(model.LANES)]
+    packets = model.sector_packets(number, tracks, clusters, unused)
+    kind = rng.choice(("number", "tracks", "clusters"))
+    if kind == "number":
+        lane = rng.randrange(1, model.LANES)
+        packets[lane][0] = model.header_word(model.SECTOR, number + 1, packets[lane][0] & 0xFF)
+    else:
+        lane = rng.randrange(1, 4) + (4 if kind == "clusters" else 0)
+        records = tracks if kind == "tracks" else clusters
+        shorter = model.sector_packets(number, records[:-1], records[:-1], unused)
+        packets[lane] = shorter[lane]
+    return packets
+
+
+def build_random(rng, stimulus):
+    config = random_config(rng)
+    stimulus.config(LEAD_IN, config, noise=True)
+    number = 0xFFF0 + rng.randrange(8)
+    lost_slots = sorted(rng.sample(range(20, 180), 3))
+    previous = None
+    slot = 1
+    plan = []
+    while slot < 200:
+        if rng.random() < 0.3:
+            plan += [(FULL, FULL)] * rng.randint(3, 6)
+            plan += [(rng.randint(1, 8), rng.randint(1, 8)) for _ in range(rng.randint(1, 3))]
+        else:
+            plan += [random_counts(rng) for _ in range(rng.randint(4, 8))]
+        while plan and slot < 200:
+            if rng.random() < 0.08:
+                slot += rng.randint(1, 3)
+                continue
+            start = slot_line(slot)
+            if previous is not None and rng.random() < 0.12 and start - previous.last_line > CONFIG_LENGTH + 1:
+                config = random_config(rng)
+                first = rng.randint(previous.last_line + 1, start - CONFIG_LENGTH - 1)
+                stimulus.config(first, config, noise=True)
+            track_count, cluster_count = plan.pop(0)
+            tracks, clusters = random_contents(rng, track_count, cluster_count, config)
+            if lost_slots and slot >= lost_slots[0] and track_count > 4 and cluster_count > 4:
+                lost_slots.pop(0)
+                packets = lost_variant(rng, number, tracks, clusters)
+                previous = stimulus.sector(start, number, tracks, clusters, packets, expect=LOST)
+            else:
+                previous = stimulus.sector(start, number, tracks, clusters)
+            number += 1
+            slot += 1
+
+
+def build_short_after_full(rng, stimulus):
+    config = random_config(rng)
+    stimulus.config(LEAD_IN, config)
+    number = rng.randrange(65536)
+    for slot in range(1, 201):
+        count = FULL if slot % 2 else 4
+        tracks, clusters = random_contents(rng, count, count, config)
+        stimulus.sector(slot_line(slot), number + slot, tracks, clusters)
+
+
+def build_step4(rng, stimulus):
+    config = random_config(rng)
+    stimulus.config(LEAD_IN, config)
+    number = rng.randrange(4)
+    previous = None
+    for slot in range(1, 201):
+        start = slot_line(slot)
+        if previous is not None and slot % 40 == 0:
+            config = random_config(rng)
+            stimulus.config(previous.last_line + 2, config)
+        tracks, clusters = random_contents(rng, *random_counts(rng), config)
+        previous = stimulus.sector(start, number, tracks, clusters)
+        number += 4
+
+
+def wrap_pairs(rng, window):
+    directed = {
+        2: [(4094, 1), (1, 4094)],
+        3: [(4094, 1), (1, 4094)],
+    }
+    pairs = []
+    if window in directed and rng.random() < 0.5:
+        pairs.append(rng.choice(directed[window]))
+    else:
+        low = rng.randint(0, window + 2)
+        high = rng.randint(0, window + 2)
+        track_phi, cluster_phi = (4096 - low) % 4096, high
+        pairs.append((track_phi, cluster_phi) if rng.random() < 0.5 else (cluster_phi, track_phi))
+    for region in rng.sample(range(1, 8), rng.randint(2, 6)):
+        centre = 512 * region
+        offset = rng.randint(-window - 1, window + 1)
+        pairs.append((centre, (centre + offset) % 4096))
+    return pairs
+
+
+def build_phi_wrap(rng, stimulus):
+    cases = []
+    for window in (2, 3):
+        cases += [(window, [(4094, 1)]), (window, [(1, 4094)])]
+    for window in (0, 1):
+        cases += [(window, [(100, 101)]), (window, [(101, 100)])]
+    for window in (2047, 2048):
+        cases += [(window, [(0, 2048)]), (window, [(2048, 0)])]
+    while len(cases) < 199:
+        window = rng.choice((0, 1, 2, 3, 4, 5, 8))
+        cases.append((window, wrap_pairs(rng, window)))
+
+    number = rng.randrange(65536)
+    window_now = None
+    for slot, (window, pairs) in enumerate(cases, start=1):
+        start = slot_line(slot)
+        if window != window_now:
+            weights = tuple(rng.randint(1, 31) for _ in range(model.CLASSES))
+            config = Config(4095, window, (4095,) * model.CLASSES, weights)
+            stimulus.config(start - CONFIG_LENGTH - 2, config)
+            window_now = window
+        base = rng.randint(0, 65535 - 4095)
+        tracks = []
+        clusters = []
+        for track_phi, cluster_phi in pairs:
+            time = base + rng.randint(0, 4095)
+            tracks.append(track_record(time, track_phi, rng.randint(-2048, 2047),
+                                       rng.randrange(16), rng.randrange(16)))
+            clusters.append(cluster_record(clamp(time + rng.randint(-40, 40), base, base + 4095),
+                                           cluster_phi, rng.randint(-2048, 2047), rng.randrange(256)))
+        rng.shuffle(tracks)
+        rng.shuffle(clusters)
+        stimulus.sector(start, number + slot, tracks, clusters)
+
+
+def linked_words(tracks, clusters, config):
+    return model.link_words(model.link_sector(tracks, clusters, config).results)
+
+
+def compact_contents(rng, count):
+    eta, phi, time = rng.randint(-1500, 1500), rng.randrange(4096), rng.randint(1000, 64000)
+    tracks = [track_record(time + rng.randint(-150, 150), (phi + rng.randint(-400, 400)) % 4096,
+                           eta + rng.randint(-400, 400), rng.randrange(16), rng.randrange(16))
+              for _ in range(count)]
+    clusters = [cluster_record(time + rng.randint(-150, 150), (phi + rng.randint(-400, 400)) % 4096,
+                               eta + rng.randint(-400, 400), rng.randrange(256))
+                for _ in range(count)]
+    return tracks, clusters
+
+
+def build_config_after_short(rng, stimulus):
+    config = random_config(rng)
+    stimulus.config(LEAD_IN, config)
+    number = rng.randrange(65536)
+    for repeat in range(100):
+        cluster_count = (4, FULL, rng.randint(5, FULL - 1))[repeat % 3]
+        short = compact_contents(rng, 4)
+        full = random_contents(rng, FULL, FULL, config)
+
+        # the new configuration must change both sectors' links
+        for _ in range(200):
+            clusters = short[1] + random_contents(rng, 0, cluster_count - 4, config)[1]
+            update = random_config(rng)
+            if (linked_words(short[0], clusters, config) != linked_words(short[0], clusters, update)
+                    and linked_words(*full, config) != linked_words(*full, update)):
+                break
+            short = compact_contents(rng, 4)
+        else:
+            raise RuntimeError("no configuration found that changes the links")
+
+        # with more clusters than tracks the CONFIG arrives while the cluster lanes still deliver
+        first = stimulus.sector(slot_line(2 * repeat + 1), number, short[0], clusters)
+        stimulus.config(first.lane0_last + 1 + repeat % 2, update)
+        stimulus.sector(slot_line(2 * repeat + 2), number + 1, *full)
+        number += 2
+        config = update
+
+
+def build_backpressure(rng, stimulus):
+    config = random_config(rng)
+    stimulus.config(LEAD_IN, config)
+    number = rng.randrange(65536)
+    previous = None
+    for slot in range(1, 201):
+        start = slot_line(slot)
+        if previous is not None and rng.random() < 0.05:
+            config = random_config(rng)
+            stimulus.config(previous.last_line + 1, config)
+        if rng.random() < 0.7:
+            counts = rng.randint(64, FULL), rng.randint(64, FULL)
+        else:
+            counts = random_counts(rng)
+        tracks, clusters = random_contents(rng, *counts, config)
+        previous = stimulus.sector(start, number + slot, tracks, clusters)
+
+
+def build_reset(rng, stimulus, core):
+    config = random_config(rng)
+    stimulus.config(LEAD_IN, config)
+    number = rng.randrange(65536)
+    before = model.MAY if core else model.MUST
+    sectors_before = 30 if core else 60
+
+    previous = None
+    for slot in range(1, sectors_before + 1):
+        tracks, clusters = random_contents(rng, *random_counts(rng), config)
+        previous = stimulus.sector(slot_line(slot), number, tracks, clusters, status=before)
+        number += 1
+
+    # interrupted sector, reset well after the last whole one
+    start = max(slot_line(sectors_before + 1), previous.start + SECTOR_SPACING,
+                previous.last_line + 23)
+    reset = start + rng.randint(8, 12)
+    assert reset - previous.last_line >= 30
+    tracks, clusters = random_contents(rng, FULL, FULL, config)
+    stimulus.sector(start, number, tracks, clusters, cut=reset + 3, expect=DROP, status=model.NEVER)
+    stimulus.reset(reset, core)
+    number += 1
+
+    # sector in the first cycle after the release
+    tracks, clusters = random_contents(rng, FULL, FULL, config)
+    dropped = stimulus.sector(reset + RESET_LENGTH, number, tracks, clusters, expect=DROP,
+                              status=model.NEVER)
+    number += 1
+
+    resume = dropped.last_line + 6
+    if core:
+        config = random_config(rng)
+        resume = stimulus.config(resume, config) + 2
+    slot = sectors_before + 1
+    while slot_line(slot) < resume:
+        slot += 1
+    for slot in range(slot, 200):
+        tracks, clusters = random_contents(rng, *random_counts(rng), config)
+        stimulus.sector(slot_line(slot), number, tracks, clusters, status=model.MUST)
+        number += 1
+
+
+RUNS = {
+    "workload": (1101, build_workload, 0),
+    "random": (1102, build_random, 3),
+    "short_after_full": (1103, build_short_after_full, 0),
+    "step4": (1104, build_step4, 0),
+    "phi_wrap": (1105, build_phi_wrap, 0),
+    "config_after_short": (1106, build_config_after_short, 0),
+    "backpressure": (1107, build_backpressure, 0),
+    "rx_reset": (1108, lambda rng, stimulus: build_reset(rng, stimulus, core=False), 1),
+    "core_reset": (1109, lambda rng, stimulus: build_reset(rng, stimulus, core=True), 0),
+}
+
+
+@dataclass
+class Case:
+    name: str
+    stimulus: Stimulus
+    receiver: model.Receiver
+    statuses: list
+    files: dict
+
+
+def generate(name):
+    seed, builder, expected_lost = RUNS[name]
+    rng = random.Random(seed)
+    stimulus = Stimulus(rng)
+    builder(rng, stimulus)
+    stimulus.finish()
+    check_sender_rules(stimulus)
+    lines = stimulus.lines()
+    receiver = model.run_lines(lines)
+
+    # every sector the model decides must be one that was sent
+    decided = {sector.last_line: sector for sector in receiver.sectors}
+    if len(decided) != len(receiver.sectors):
+        raise RuntimeError(f"{name}: two sectors end in one line")
+    statuses = []
+    link_lines = []
+    sector_lines = []
+    for sent in stimulus.sent:
+        sector = decided.pop(sent.last_line, None)
+        if sector is None:
+            if sent.expect != DROP:
+                raise RuntimeError(f"{name}: sector at line {sent.start} not seen by the model")
+            status = model.NEVER
+        else:
+            if sent.expect == DROP or sector.accepted != (sent.expect == LINK):
+                raise RuntimeError(f"{name}: sector at line {sent.start} decided as {sector.status}")
+            if sector.accepted and (sector.number != sent.number or sector.tracks != sent.tracks
+                                    or sector.clusters != sent.clusters):
+                raise RuntimeError(f"{name}: sector at line {sent.start} read back wrongly")
+            status = sector.status
+        if sent.status is not None and status != sent.status:
+            raise RuntimeError(f"{name}: sector at line {sent.start} is {status}, not {sent.status}")
+        statuses.append(status)
+
+        flags = {model.MUST: 1, model.MAY: 2}.get(status, 0)
+        words = sector.words if flags else []
+        first = len(link_lines) if words else 0
+        link_lines += [f"{word:016x}" for word in words]
+        sector_lines.append(f"{flags << 88 | sent.last_line << 56 | len(words) << 40 | first << 8:024x}")
+    if decided:
+        raise RuntimeError(f"{name}: the model decided sectors that were not sent")
+
+    lost = receiver.lost_sectors
+    if lost != expected_lost:
+        raise RuntimeError(f"{name}: lost_sectors is {lost}, expected {expected_lost}")
+    meta = [len(lines), len(sector_lines), len(link_lines), 0xFFFFFFFF if lost is None else lost]
+    files = {
+        "rx.hex": "".join(f"{line:0{model.LINE_DIGITS}x}\n" for line in lines),
+        "sectors.hex": "".join(f"{line}\n" for line in sector_lines),
+        "links.hex": "".join(f"{line}\n" for line in link_lines),
+        "meta.hex": "".join(f"{value:08x}\n" for value in meta),
+    }
+    return Case(name, stimulus, receiver, statuses, files)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="write the testbench runs")
+    parser.add_argument("runs", nargs="*", metavar="run", help=", ".join(RUNS))
+    parser.add_argument("--out", type=Path, default=CASES)
+    arguments = parser.parse_args()
+    unknown = set(arguments.runs) - set(RUNS)
+    if unknown:
+        parser.error(f"unknown run {', '.join(sorted(unknown))}")
+
+    for name in arguments.runs or RUNS:
+        case = generate(name)
+        folder = arguments.out / name
+        folder.mkdir(parents=True, exist_ok=True)
+        for file_name, text in case.files.items():
+            (folder / file_name).write_text(text)
+        lines = len(case.stimulus.valid)
+        sectors = len(case.stimulus.sent)
+        ties = sum(s.linking.ties for s in case.receiver.sectors if s.linking)
+        counts = {status: case.statuses.count(status) for status in (model.MUST, model.MAY, model.NEVER)}
+        print(f"{name:20s} {lines:6d} lines {lines * RX_PERIOD_NS:9.0f} ns {sectors:4d} sectors "
+              f"{counts[model.MUST]:4d} must {counts[model.MAY]:3d} may {counts[model.NEVER]:2d} never "
+              f"{ties:5d} ties")
+
+
+if __name__ == "__main__":
+    main()

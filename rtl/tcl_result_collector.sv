@@ -1,0 +1,235 @@
+module tcl_result_collector
+  import tcl_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+
+  input  logic         readout_start,
+  input  logic         readout_set,
+  input  logic [7:0]   readout_track_count,
+  output logic         readout_done,
+
+  output logic         res_read,
+  output logic         res_set,
+  output logic [2:0]   res_pair,
+  input  logic [383:0] res_data,
+
+  output logic         link_valid,
+  input  logic         link_ready,
+  output logic [63:0]  link_data
+);
+
+  localparam int REQUEST_STAGES = TILE_RESULT_LATENCY;
+  localparam int FIFO_DEPTH = 8;
+  localparam int WORD_BITS = 6;
+  localparam int RESULT_BITS = 1 + CLUSTER_INDEX_BITS + TIME_BITS;
+
+  // read engine, word w is pair w mod 8 of tile w / 8
+  logic                 active;
+  logic [WORD_BITS-1:0] word;
+  logic                 sector_set;
+  logic [WORD_BITS-1:0] last_word;
+  logic                 odd;
+  logic [3:0]           in_flight;
+
+  logic                 start_words;
+  logic                 current_active;
+  logic                 current_set;
+  logic [WORD_BITS-1:0] current_last;
+  logic                 current_odd;
+  logic                 credit;
+  logic                 issue;
+  logic                 issue_last;
+
+  assign start_words = readout_start && readout_track_count != 8'd0;
+  assign current_active = active || start_words;
+  assign current_set = readout_start ? readout_set : sector_set;
+  assign current_last = readout_start ? WORD_BITS'((readout_track_count - 8'd1) >> 1) : last_word;
+  assign current_odd = readout_start ? readout_track_count[0] : odd;
+  assign credit = in_flight < 4'(FIFO_DEPTH);
+  assign issue = current_active && credit;
+  assign issue_last = word == current_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+      word <= '0;
+    end else begin
+      active <= current_active && !(issue && issue_last);
+      if (issue) begin
+        word <= issue_last ? '0 : word + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (readout_start) begin
+      sector_set <= readout_set;
+      last_word <= current_last;
+      odd <= readout_track_count[0];
+    end
+  end
+
+  // done goes out with the last issue, not after its return, so the next sector's reads follow
+  // without a gap. issued reads never stall and reach the tiles four cycles after done, before a
+  // pass 2 started on done can change a result
+  logic done_late;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done_late <= 1'b0;
+    end else begin
+      done_late <= readout_start && (readout_track_count == 8'd0 || (issue && issue_last));
+    end
+  end
+
+  assign readout_done = (active && credit && word == last_word) || done_late;
+
+  // request broadcast, four cycles from issue to the tiles
+  logic [REQUEST_STAGES-1:0] request_valid;
+  logic                      request_set [REQUEST_STAGES];
+  logic [WORD_BITS-1:0]      request_word [REQUEST_STAGES];
+  logic                      request_last [REQUEST_STAGES];
+  logic                      request_empty [REQUEST_STAGES];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_valid <= '0;
+    end else begin
+      request_valid <= {request_valid[REQUEST_STAGES-2:0], issue};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    request_set[0] <= current_set;
+    request_word[0] <= word;
+    request_last[0] <= issue_last;
+    request_empty[0] <= issue_last && current_odd;
+    for (int s = 1; s < REQUEST_STAGES; s++) begin
+      request_set[s] <= request_set[s-1];
+      request_word[s] <= request_word[s-1];
+      request_last[s] <= request_last[s-1];
+      request_empty[s] <= request_empty[s-1];
+    end
+  end
+
+  assign res_read = request_valid[REQUEST_STAGES-1];
+  assign res_set = request_set[REQUEST_STAGES-1];
+  assign res_pair = request_word[REQUEST_STAGES-1][2:0];
+
+  // tile answer, then one stage after the select
+  logic                 return_valid;
+  logic [WORD_BITS-1:0] return_word;
+  logic                 return_last;
+  logic                 return_empty;
+  logic                 select_valid;
+  logic [47:0]          select_data;
+  logic [WORD_BITS-1:0] select_word;
+  logic                 select_last;
+  logic                 select_empty;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      return_valid <= 1'b0;
+      select_valid <= 1'b0;
+    end else begin
+      return_valid <= request_valid[REQUEST_STAGES-1];
+      select_valid <= return_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    return_word <= request_word[REQUEST_STAGES-1];
+    return_last <= request_last[REQUEST_STAGES-1];
+    return_empty <= request_empty[REQUEST_STAGES-1];
+    select_data <= res_data[48*return_word[5:3] +: 48];
+    select_word <= return_word;
+    select_last <= return_last;
+    select_empty <= return_empty;
+  end
+
+  // link FIFO
+  logic [3:0]           write_pointer;
+  logic [3:0]           read_pointer;
+  logic                 fifo_empty;
+  logic                 fifo_full;
+  logic                 load;
+  logic [47:0]          entry_data [FIFO_DEPTH];
+  logic [WORD_BITS-1:0] entry_word [FIFO_DEPTH];
+  logic                 entry_last [FIFO_DEPTH];
+  logic                 entry_empty [FIFO_DEPTH];
+
+  assign fifo_empty = write_pointer == read_pointer;
+  assign fifo_full = write_pointer == {!read_pointer[3], read_pointer[2:0]};
+  assign load = !fifo_empty && (!link_valid || link_ready);
+
+  // a word holds its credit from issue until it leaves the FIFO, eight cycles at the least
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      in_flight <= '0;
+    end else begin
+      if (select_valid) begin
+        write_pointer <= write_pointer + 4'd1;
+      end
+      if (load) begin
+        read_pointer <= read_pointer + 4'd1;
+      end
+      in_flight <= in_flight + 4'(issue) - 4'(load);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (select_valid) begin
+      entry_data[write_pointer[2:0]] <= select_data;
+      entry_word[write_pointer[2:0]] <= select_word;
+      entry_last[write_pointer[2:0]] <= select_last;
+      entry_empty[write_pointer[2:0]] <= select_empty;
+    end
+  end
+
+  // link words
+  // an invalid track reads 0 from its tile, so only the index and last bits of an empty half are cleared here
+  logic [47:0]            head_data;
+  logic [WORD_BITS-1:0]   head_word;
+  logic                   head_last;
+  logic                   head_empty;
+  logic [RESULT_BITS-1:0] lower_result;
+  logic [RESULT_BITS-1:0] upper_result;
+  logic [31:0]            lower_link;
+  logic [31:0]            upper_link;
+
+  assign head_data = entry_data[read_pointer[2:0]];
+  assign head_word = entry_word[read_pointer[2:0]];
+  assign head_last = entry_last[read_pointer[2:0]];
+  assign head_empty = entry_empty[read_pointer[2:0]];
+  assign lower_result = head_data[RESULT_BITS-1:0];
+  assign upper_result = head_data[2*RESULT_BITS-1:RESULT_BITS];
+  assign lower_link = {head_last && head_empty, lower_result[RESULT_BITS-1], head_word, 1'b0, lower_result[RESULT_BITS-2:0]};
+  assign upper_link = {head_last && !head_empty, upper_result[RESULT_BITS-1], head_empty ? 7'd0 : {head_word, 1'b1}, upper_result[RESULT_BITS-2:0]};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      link_valid <= 1'b0;
+    end else begin
+      link_valid <= !fifo_empty || (link_valid && !link_ready);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      link_data <= {upper_link, lower_link};
+    end
+  end
+
+  // hazards
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(readout_start && active));
+      assert (!(readout_start && readout_track_count > 8'(MAX_RECORDS)));
+      assert (!(select_valid && fifo_full && !load));
+    end
+  end
+
+endmodule

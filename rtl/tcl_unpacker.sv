@@ -1,0 +1,293 @@
+module tcl_unpacker
+  import tcl_pkg::*;
+(
+  input  logic         clk,
+  input  logic         core_rst_n,
+  input  logic         rx_rst_n,
+
+  input  logic [7:0]   fifo_valid,
+  input  logic [7:0]   fifo_start,
+  input  logic [511:0] fifo_data,
+  output logic [7:0]   fifo_pop,
+
+  output logic [1:0]   track_write_valid,
+  output logic [1:0]   track_write_buffer,
+  output logic [13:0]  track_write_address,
+  output logic [127:0] track_write_data,
+
+  output logic [3:0]   cluster_write_valid,
+  output logic [27:0]  cluster_write_address,
+  output logic [255:0] cluster_write_data,
+  input  logic [3:0]   cluster_write_ready,
+
+  output logic         config_word_valid,
+  output logic [2:0]   config_word_index,
+  output logic [63:0]  config_word_data,
+  output logic         config_bind,
+  output logic         config_bind_buffer,
+
+  output logic         sector_accept,
+  output logic [1:0]   sector_index,
+  output logic [7:0]   sector_track_count,
+  output logic [7:0]   sector_cluster_count,
+  input  logic [1:0]   buffer_busy,
+  input  logic [3:0]   slot_busy,
+
+  output logic [7:0]   lost_sectors
+);
+
+  localparam logic [1:0] SYNC = 2'd0;
+  localparam logic [1:0] HEADER = 2'd1;
+  localparam logic [1:0] DATA = 2'd2;
+  localparam logic [1:0] DONE = 2'd3;
+
+  logic [1:0]  sector_count;
+  logic        barrier;
+  logic [7:0]  lane_done;
+  logic [7:0]  lane_broken;
+  logic [7:0]  lane_started;
+  logic [7:0]  word_request;
+  logic [7:0]  word_grant;
+  logic [4:0]  word_index [LANES];
+  logic [15:0] sector_number [LANES];
+  logic [7:0]  record_count [LANES];
+
+  // lane parsers
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    localparam logic CONFIG_LANE = lane == 0;
+    localparam logic [7:0] PLACE = 8'(lane % TRACK_LANES);
+
+    logic [1:0]  state;
+    logic [1:0]  state_next;
+    logic        broken;
+    logic        broken_next;
+    logic        config_packet;
+    logic [5:0]  remaining;
+    logic        pop;
+    logic        take;
+
+    logic        head_header;
+    logic        head_word;
+    logic [3:0]  head_type;
+    logic [7:0]  head_count;
+    logic        header_config;
+    logic        header_known;
+    logic        storage_free;
+    logic [6:0]  lane_records;
+    logic [5:0]  lane_words;
+    logic        lane_empty;
+
+    assign head_header = fifo_valid[lane] & fifo_start[lane];
+    assign head_word = fifo_valid[lane] & !fifo_start[lane];
+    assign head_type = fifo_data[64*lane + 60 +: 4];
+    assign head_count = fifo_data[64*lane +: 8];
+    assign header_config = CONFIG_LANE && head_type == TYPE_CONFIG;
+    assign header_known = head_type == TYPE_SECTOR || header_config;
+
+    if (lane < TRACK_LANES) begin : g_buffer
+      assign storage_free = !buffer_busy[sector_count[0]];
+    end else begin : g_slot
+      assign storage_free = !slot_busy[sector_count];
+    end
+
+    // records and payload words of this lane
+    assign lane_records = 7'(({1'b0, head_count} + 9'(3 - PLACE)) >> 2);
+    assign lane_words = 6'(lane_records - (lane_records >> 2));
+    assign lane_empty = head_count <= PLACE;
+
+    always_comb begin
+      state_next = state;
+      broken_next = broken;
+      pop = 1'b0;
+      take = 1'b0;
+      case (state)
+        SYNC: begin
+          pop = head_word;
+          if (head_header) begin
+            state_next = broken ? DONE : HEADER;
+          end
+        end
+        // at the full rate packets follow without a gap, so the header
+        // need not be a start word
+        HEADER: begin
+          if (fifo_valid[lane] && !header_known) begin
+            pop = 1'b1;
+            broken_next = 1'b1;
+            state_next = SYNC;
+          end else if (fifo_valid[lane] && (header_config || storage_free)) begin
+            pop = 1'b1;
+            take = 1'b1;
+            state_next = lane_empty && !header_config ? DONE : DATA;
+          end
+        end
+        DATA: begin
+          if (head_header) begin
+            broken_next = !config_packet;
+            state_next = config_packet ? HEADER : DONE;
+          end else if (head_word && (config_packet || word_grant[lane])) begin
+            pop = 1'b1;
+            if (remaining == 6'd1) begin
+              state_next = config_packet ? HEADER : DONE;
+            end
+          end
+        end
+        DONE: begin
+          if (barrier) begin
+            broken_next = 1'b0;
+            state_next = HEADER;
+          end
+        end
+      endcase
+    end
+
+    always_ff @(posedge clk) begin
+      if (!core_rst_n || !rx_rst_n) begin
+        state <= SYNC;
+        broken <= 1'b0;
+      end else begin
+        state <= state_next;
+        broken <= broken_next;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (take) begin
+        remaining <= header_config ? 6'(CONFIG_WORDS) : lane_words;
+        word_index[lane] <= '0;
+        sector_number[lane] <= fifo_data[64*lane + 44 +: 16];
+        record_count[lane] <= head_count;
+      end else if (pop && state == DATA) begin
+        remaining <= remaining - 6'd1;
+        word_index[lane] <= word_index[lane] + 5'd1;
+      end
+    end
+
+    assign fifo_pop[lane] = pop;
+    assign word_request[lane] = state == DATA && head_word && !config_packet;
+    assign lane_done[lane] = state == DONE;
+    assign lane_broken[lane] = broken;
+    assign lane_started[lane] = (state == DATA && !config_packet) || state == DONE || broken;
+
+    // configuration words and binding ride lane 0
+    if (CONFIG_LANE) begin : g_config
+      always_ff @(posedge clk) begin
+        if (take) begin
+          config_packet <= header_config;
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (!core_rst_n) begin
+          config_word_valid <= 1'b0;
+          config_bind <= 1'b0;
+        end else begin
+          config_word_valid <= pop && state == DATA && config_packet;
+          config_bind <= take && !header_config;
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        config_word_index <= word_index[lane][2:0];
+        config_word_data <= fifo_data[64*lane +: 64];
+        config_bind_buffer <= sector_count[0];
+      end
+    end else begin : g_sector_only
+      assign config_packet = 1'b0;
+    end
+  end
+
+  // track banks, one write a cycle, alternating when both lanes have a word
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+    logic [1:0] request;
+    logic       turn;
+    logic       second;
+    logic [5:0] row;
+
+    assign request = word_request[2*bank +: 2];
+    assign word_grant[2*bank] = request[0] && (!request[1] || !turn);
+    assign word_grant[2*bank + 1] = request[1] && (!request[0] || turn);
+    assign second = word_grant[2*bank + 1];
+
+    always_ff @(posedge clk) begin
+      if (!core_rst_n) begin
+        turn <= 1'b0;
+        track_write_valid[bank] <= 1'b0;
+      end else begin
+        turn <= turn ^ (&request);
+        track_write_valid[bank] <= |request;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      track_write_buffer[bank] <= sector_count[0];
+      row <= {second, second ? word_index[2*bank + 1] : word_index[2*bank]};
+      track_write_data[64*bank +: 64] <= second ? fifo_data[128*bank + 64 +: 64] : fifo_data[128*bank +: 64];
+    end
+
+    assign track_write_address[7*bank +: 7] = {1'b0, row};
+  end
+
+  // cluster columns, the word is held until the table grants the port
+  for (genvar column = 0; column < 4; column++) begin : g_column
+    localparam int LANE = TRACK_LANES + column;
+
+    assign word_grant[LANE] = word_request[LANE] && (!cluster_write_valid[column] || cluster_write_ready[column]);
+
+    always_ff @(posedge clk) begin
+      if (!core_rst_n) begin
+        cluster_write_valid[column] <= 1'b0;
+      end else begin
+        cluster_write_valid[column] <= word_grant[LANE] || (cluster_write_valid[column] && !cluster_write_ready[column]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (word_grant[LANE]) begin
+        cluster_write_address[7*column +: 7] <= {sector_count, word_index[LANE]};
+        cluster_write_data[64*column +: 64] <= fifo_data[64*LANE +: 64];
+      end
+    end
+  end
+
+  // sector barrier
+  logic [TRACK_LANES-1:1] track_count_match;
+  logic [TRACK_LANES-1:1] cluster_count_match;
+  logic [LANES-1:1]       number_match;
+  logic                   accept;
+
+  for (genvar place = 1; place < TRACK_LANES; place++) begin : g_count_match
+    assign track_count_match[place] = record_count[place] == record_count[0];
+    assign cluster_count_match[place] = record_count[TRACK_LANES + place] == record_count[TRACK_LANES];
+  end
+
+  for (genvar lane = 1; lane < LANES; lane++) begin : g_number_match
+    assign number_match[lane] = sector_number[lane] == sector_number[0];
+  end
+
+  // the last cluster word must be written by the end of the barrier cycle
+  assign barrier = rx_rst_n && (&lane_done) && !(|(cluster_write_valid & ~cluster_write_ready));
+  assign accept = !(|lane_broken) && (&number_match) && (&track_count_match) && (&cluster_count_match)
+                  && record_count[0] <= 8'(MAX_RECORDS) && record_count[TRACK_LANES] <= 8'(MAX_RECORDS);
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      sector_count <= '0;
+      sector_accept <= 1'b0;
+      lost_sectors <= '0;
+    end else begin
+      sector_count <= sector_count + 2'(barrier && accept);
+      sector_accept <= barrier && accept;
+      lost_sectors <= lost_sectors + 8'((barrier && !accept) || (!rx_rst_n && (|lane_started)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sector_index <= sector_count;
+  end
+
+  // the lane registers hold through the accept cycle, because the next
+  // header is taken in that cycle at the earliest
+  assign sector_track_count = record_count[0];
+  assign sector_cluster_count = record_count[TRACK_LANES];
+
+endmodule

@@ -1,0 +1,36 @@
+include = "signoff/tcl_top.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/tcl_top/synth.v"
+odb = "build/tcl_top/final.odb"
+gds = "build/tcl_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tcl_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tcl_top_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/macro/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macro/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "tcl_tile"
+lef = "build/tcl_tile/views/tcl_tile.lef"
+gds = "build/tcl_tile/final.gds"
+lib = { slow = "build/tcl_tile/views/tcl_tile_SS.lib", typical = "build/tcl_tile/views/tcl_tile_TT.lib", fast = "build/tcl_tile/views/tcl_tile_FF.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and stitched by location after synthesis"

@@ -85,8 +85,7 @@
   "flow": {
     "config": "flow/Makefile",
     "sdc": [
-      "constraints/tcl_top_func.sdc",
-      "constraints/tcl_top_shift.sdc"
+      "constraints/tcl_top_func.sdc"
     ]
   },
   "goal": {

@@ -23,15 +23,15 @@ if {![info exists ::env(TIMING_VIEW)]} {
 set_load 4 [all_outputs]
 
 # port budgets
-# A tile-to-tile path is the neighbour's register and its route to its own pin
+# a tile-to-tile path is the neighbour's register and its route to its own pin
 # (A), the 8 um channel (C, 10 ps) and this tile's logic up to its first
-# register (B), with A + C + B = 970 ps. An input delay is A + C and an output
-# delay is C + B. The cluster stream and the chain sums take A = 190 ps, which
-# leaves B = 770 ps for the compare stage and the 28-bit chain add. The
+# register (B), with A + C + B = 970 ps. an input delay is A + C and an output
+# delay is C + B. the cluster stream and the chain sums take A = 190 ps, which
+# leaves B = 770 ps for the compare stage and the 28-bit chain add. the
 # through-bus takes the top's 500 ps port budget plus 50 ps for the top's route
-# to tile 0 and from tile 7. The south buses come from register stages of the
+# to tile 0 and from tile 7. the south buses come from register stages of the
 # top's south strip, at most about 200 um of wire away (clock to output 60 ps,
-# wire 130 ps, fanout buffers 40 ps, margin), so they get 400 ps each way. The
+# wire 130 ps, fanout buffers 40 ps, margin), so they get 400 ps each way. the
 # reset comes from one top register that spans the whole row and gets 450 ps.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]

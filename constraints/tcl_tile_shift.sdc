@@ -21,7 +21,7 @@ if {![info exists ::env(TIMING_VIEW)]} {
 set_load 4 [all_outputs]
 
 # port budgets
-# Every port gets 2 ns of the 10 ns shift cycle outside the tile. The scan
+# every port gets 2 ns of the 10 ns shift cycle outside the tile. the scan
 # ports continue the chains at the top, so this leaves 6 ns for a chain's
 # route from one tile to the next top register.
 source /opt/signoff/sdc.tcl

@@ -16,10 +16,11 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # the SRAMs have a typical view only
+# their setup and hold times grow by 10% either way, so both check derates are 1.10
 set sram_cells [get_lib_cells {*/fakeram7_128x64 */fakeregfile_128x64}]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
-set_timing_derate -early 0.90 -cell_check $sram_cells
+set_timing_derate -early 1.10 -cell_check $sram_cells
 set_timing_derate -late 1.10 -cell_check $sram_cells
 
 # drivers and loads
@@ -69,21 +70,21 @@ set_output_delay {*}$rx -max 1000 $rx_scan_out
 set_output_delay {*}$rx -min 0 $rx_scan_out
 
 # asynchronous resets
-# Both resets are asserted at any time and released through two-stage
+# both resets are asserted at any time and released through two-stage
 # synchronizers in each domain, so the release only needs to settle within one
-# core period. The bound replaces the cycle relation and hold is not checked.
+# core period. the bound replaces the cycle relation and hold is not checked.
 set_input_delay {*}$core 0 [get_ports core_rst_n]
 set_input_delay {*}$rx 0 [get_ports rx_rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n rx_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n rx_rst_n}]
 
 # receive crossing
-# Write and read pointers cross as Gray codes through two-stage synchronizers,
+# write and read pointers cross as Gray codes through two-stage synchronizers,
 # and a FIFO entry is read only after the write pointer that covers it has
-# crossed, at least two core cycles after the entry was written. Bounding every
+# crossed, at least two core cycles after the entry was written. bounding every
 # rx_clk to core_clk path (and the read pointer back) to one core period keeps
 # the pointer bits within one sample of each other and the entry settled before
-# it is read. Hold is not checked across the asynchronous boundary.
+# it is read. hold is not checked across the asynchronous boundary.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks core_clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_clk]
 set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks core_clk]

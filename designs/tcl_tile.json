@@ -71,8 +71,7 @@
   "flow": {
     "config": "flow/Makefile",
     "sdc": [
-      "constraints/tcl_tile_func.sdc",
-      "constraints/tcl_tile_shift.sdc"
+      "constraints/tcl_tile_func.sdc"
     ]
   },
   "goal": {

@@ -193,7 +193,8 @@ nothing of it is linked and ``lost_sectors`` counts it once. A packet is
 broken when a start word arrives before its last payload word, or when its
 header has a type other than SECTOR on lanes 1 to 7 or other than SECTOR and
 CONFIG on lane 0. The start word that broke a packet is taken as the next
-header. The sector number is checked and otherwise unused; a chip sees every
+header. A packet with a header of the wrong type runs to the lane's next start
+word, and the words up to it are discarded. The sector number is checked and otherwise unused; a chip sees every
 fourth sector number of its phi region, and the linker never chooses storage by
 it.
 

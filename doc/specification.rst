@@ -193,10 +193,20 @@ ceil(m/4)) groups on consecutive cycles. Pass 2 of a sector begins
 ``PASS_DISTANCE`` = 32 cycles after its pass 1 began, so a full sector's pass 2
 follows pass 1 directly. The constraints on the start cycle S of pass 1 are:
 
-- load of the sector's set started L cycles before, with the set's last tile
-  loaded in time: S >= L + P + 13 + 5(t - 1) for t tiles holding tracks, where
-  P is the load bus register count, and S >= L + P + 8 for the configuration;
+- the load of the sector's set began at cycle L, and the last pair of tile t-1
+  has been on the load bus four cycles before group 0 reaches that tile:
+  S >= L + P + 14 + 5(t - 1) for t tiles holding tracks, where P = 2 is the
+  number of load bus register stages, and S >= L + P + 8 when no tile holds a
+  track;
+- the sector has been accepted;
 - the array is free: the previous sector's pass 2 has ended.
+
+The load of a sector begins as soon as its four track packets are whole and
+agree, before the cluster lanes have finished. This matters because the
+refined-time writebacks of the previous sector hold the cluster-table write
+ports for about 32 cycles, which can delay the last cluster words of the next
+sector by up to 25 cycles. A sector that is then lost runs no pass, and its set
+and buffer are freed once the load has ended.
 
 A load of set b waits until the last pass-2 group of the set's previous
 sector entered tile 0 at least eight cycles earlier, since the configuration

@@ -7,7 +7,7 @@ FLOW_COMMON := platform.tcl common.tcl settings.py stage.sh
 PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
 CELL_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef
 
-# A stage reruns only when the content of its inputs changes: each .hash file
+# a stage reruns only when the content of its inputs changes: each .hash file
 # is rewritten only when the digest of its inputs differs.
 define hash
 	@mkdir -p $(dir $@)
@@ -32,7 +32,7 @@ tile: tile-place
 tile-synth: $(TILE)/synth.v
 tile-floorplan: $(TILE)/floorplan.odb
 tile-grid: $(TILE)/grid.odb
-tile-place: $(TILE)/place.odb
+tile-place: $(TILE)/place.odb $(TILE)/reports/place_summary.txt
 
 $(TILE)/synth.hash: FORCE $(TILE_RTL) synth.tcl abc_delay.script platform.tcl settings/tcl_tile_synth.tcl
 	$(hash)
@@ -40,10 +40,11 @@ $(TILE)/synth.v: $(TILE)/synth.hash
 	$(call run,tcl_tile,synth,yosys -c flow/synth.tcl)
 	@grep -E "cells$$|Chip area" $(TILE)/reports/synth_stat.txt
 
-$(TILE)/floorplan.hash: FORCE $(TILE)/synth.v floorplan.tcl scan_swap.py tile_pins.py $(FLOW_COMMON) $(TILE_SETTINGS) $(TILE_SDC)
+$(TILE)/floorplan.hash: FORCE $(TILE)/synth.v floorplan.tcl taps.tcl scan_swap.py tile_pins.py $(FLOW_COMMON) $(TILE_SETTINGS) $(TILE_SDC)
 	$(hash)
 $(TILE)/floorplan.odb: $(TILE)/floorplan.hash
 	$(call run,tcl_tile,floorplan,$(openroad) flow/floorplan.tcl)
+	$(call run,tcl_tile,taps,$(openroad) flow/taps.tcl)
 	$(call run,tcl_tile,scan_swap,$(python) flow/scan_swap.py build/tcl_tile/floorplan.odb)
 	$(call run,tcl_tile,pins,$(python) flow/tile_pins.py build/tcl_tile/floorplan.odb)
 
@@ -63,13 +64,17 @@ $(TILE)/repair.hash: FORCE $(TILE)/global_place.odb repair.tcl $(FLOW_COMMON) $(
 $(TILE)/repair.odb: $(TILE)/repair.hash
 	$(call run,tcl_tile,repair,$(openroad) flow/repair.tcl)
 
-$(TILE)/place.hash: FORCE $(TILE)/repair.odb detail_place.tcl report_timing.tcl picture.py $(FLOW_COMMON) $(TILE_SETTINGS) $(TILE_SDC)
+$(TILE)/place.hash: FORCE $(TILE)/repair.odb detail_place.tcl $(FLOW_COMMON) $(TILE_SETTINGS) $(TILE_SDC)
 	$(hash)
 $(TILE)/place.odb: $(TILE)/place.hash
 	$(call run,tcl_tile,detail_place,$(openroad) flow/detail_place.tcl)
+
+$(TILE)/report_place.hash: FORCE $(TILE)/place.odb report_timing.tcl picture.py $(FLOW_COMMON) $(TILE_SETTINGS) $(TILE_SDC)
+	$(hash)
+$(TILE)/reports/place_summary.txt: $(TILE)/report_place.hash
 	$(call run,tcl_tile,report_place,$(openroad) flow/report_timing.tcl)
 	$(call run,tcl_tile,picture,klayout -zz -r flow/picture.py -rd def_file=build/tcl_tile/place.def -rd image=build/tcl_tile/reports/place.png -rd lefs="$(CELL_LEFS)")
-	@cat $(TILE)/reports/place_summary.txt
+	@cat $@
 
 tile-check: $(TILE)/place.odb
 	cd $(ROOT) && $(python) scripts/check_floorplan.py tcl_tile build/tcl_tile/place.odb
@@ -81,8 +86,7 @@ $(TILE)/views.hash: FORCE $(TILE)/place.odb views.tcl $(FLOW_COMMON) $(TILE_SETT
 	$(hash)
 $(TILE)/views/tcl_tile_%.lib: $(TILE)/views.hash
 	$(call run,tcl_tile,views_$*,env CORNER=$* VIEW_SOURCE=place $(openroad) flow/views.tcl)
-
-FORCE:
+$(TILE)/views/tcl_tile.lef: $(TILE)/views/tcl_tile_SS.lib
 
 # top
 TOP_RTL := $(filter-out $(wildcard $(ROOT)/rtl/tcl_tile*.sv),$(wildcard $(ROOT)/rtl/*.sv))
@@ -94,10 +98,54 @@ top: top-place
 top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/floorplan.odb
 top-grid: $(TOP)/grid.odb
-top-place: $(TOP)/place.odb
+top-place: $(TOP)/place.odb $(TOP)/reports/place_summary.txt
 
 $(TOP)/synth.hash: FORCE $(TOP_RTL) $(TILE)/views/tcl_tile_SS.lib synth.tcl abc_delay.script platform.tcl settings/tcl_top_synth.tcl
 	$(hash)
 $(TOP)/synth.v: $(TOP)/synth.hash
 	$(call run,tcl_top,synth,yosys -c flow/synth.tcl)
 	@grep -E "cells$$|Chip area" $(TOP)/reports/synth_stat.txt
+
+TOP_VIEWS := $(TILE)/views/tcl_tile.lef $(TILE_VIEWS)
+
+$(TOP)/floorplan.hash: FORCE $(TOP)/synth.v $(TOP_VIEWS) floorplan.tcl top_macros.py taps.tcl scan_swap.py top_pins.py $(FLOW_COMMON) $(TOP_SETTINGS) $(TOP_SDC)
+	$(hash)
+$(TOP)/floorplan.odb: $(TOP)/floorplan.hash
+	$(call run,tcl_top,floorplan,$(openroad) flow/floorplan.tcl)
+	$(call run,tcl_top,macros,$(python) flow/top_macros.py build/tcl_top/floorplan.odb)
+	$(call run,tcl_top,taps,$(openroad) flow/taps.tcl)
+	$(call run,tcl_top,scan_swap,$(python) flow/scan_swap.py build/tcl_top/floorplan.odb)
+	$(call run,tcl_top,pins,$(python) flow/top_pins.py build/tcl_top/floorplan.odb)
+
+$(TOP)/grid.hash: FORCE $(TOP)/floorplan.odb grid_top.tcl $(FLOW_COMMON) $(TOP_SETTINGS)
+	$(hash)
+$(TOP)/grid.odb: $(TOP)/grid.hash
+	$(call run,tcl_top,grid,$(openroad) flow/grid_top.tcl)
+
+$(TOP)/global_place.hash: FORCE $(TOP)/grid.odb global_place.tcl scan_stitch.py $(FLOW_COMMON) $(TOP_SETTINGS) $(TOP_SDC)
+	$(hash)
+$(TOP)/global_place.odb: $(TOP)/global_place.hash
+	$(call run,tcl_top,global_place,$(openroad) flow/global_place.tcl)
+	$(call run,tcl_top,scan_stitch,$(python) flow/scan_stitch.py build/tcl_top/global_place.odb tcl_top)
+
+$(TOP)/repair.hash: FORCE $(TOP)/global_place.odb repair.tcl $(FLOW_COMMON) $(TOP_SETTINGS) $(TOP_SDC)
+	$(hash)
+$(TOP)/repair.odb: $(TOP)/repair.hash
+	$(call run,tcl_top,repair,$(openroad) flow/repair.tcl)
+
+$(TOP)/place.hash: FORCE $(TOP)/repair.odb detail_place.tcl $(FLOW_COMMON) $(TOP_SETTINGS) $(TOP_SDC)
+	$(hash)
+$(TOP)/place.odb: $(TOP)/place.hash
+	$(call run,tcl_top,detail_place,$(openroad) flow/detail_place.tcl)
+
+$(TOP)/report_place.hash: FORCE $(TOP)/place.odb report_timing.tcl picture.py $(FLOW_COMMON) $(TOP_SETTINGS) $(TOP_SDC)
+	$(hash)
+$(TOP)/reports/place_summary.txt: $(TOP)/report_place.hash
+	$(call run,tcl_top,report_place,$(openroad) flow/report_timing.tcl)
+	$(call run,tcl_top,picture,klayout -zz -r flow/picture.py -rd def_file=build/tcl_top/place.def -rd image=build/tcl_top/reports/place.png -rd lefs="$(CELL_LEFS) $(PLATFORM_LEF)/fakeram7_128x64.lef $(PLATFORM_LEF)/fakeregfile_128x64.lef build/tcl_tile/views/tcl_tile.lef")
+	@cat $@
+
+top-check: $(TOP)/place.odb
+	cd $(ROOT) && $(python) scripts/check_floorplan.py tcl_top build/tcl_top/place.odb
+
+FORCE:

@@ -1,6 +1,7 @@
 set_thread_count 8
 
 source flow/platform.tcl
+set blocks {}
 source flow/settings/$::env(DESIGN).tcl
 set out $::env(OUT)
 file mkdir $out/reports
@@ -14,6 +15,9 @@ proc read_libraries {corner} {
   foreach macro $::macros {
     read_liberty [macro_lib $macro]
   }
+  foreach block $::blocks {
+    read_liberty build/$block/views/$block\_$corner.lib
+  }
 }
 
 proc read_physical {} {
@@ -23,6 +27,9 @@ proc read_physical {} {
   }
   foreach macro $::macros {
     read_lef [macro_lef $macro]
+  }
+  foreach block $::blocks {
+    read_lef build/$block/views/$block.lef
   }
 }
 
@@ -34,7 +41,7 @@ proc open_stage {db} {
 proc read_flow_constraints {} {
   read_sdc constraints/$::env(DESIGN)_func.sdc
 
-  # scan_en is left free so that the shift paths get hold repair too. It
+  # scan_en is left free so that the shift paths get hold repair too. it
   # settles over several 10 ns shift cycles, so its own setup is not repaired.
   unset_case_analysis [get_ports scan_en]
   set_false_path -setup -from [get_ports scan_en]

@@ -6,12 +6,14 @@ read_verilog $out/synth.v
 link_design $design
 read_flow_constraints
 
-# outline
-set core_top [expr {$die_height - $core_margin}]
-set core_right [expr {$die_width - $core_margin}]
+# outline, margins as one value or {left bottom right top}
+if {[llength $core_margin] == 1} {
+  set core_margin [lrepeat 4 $core_margin]
+}
+lassign $core_margin left bottom right top
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_margin $core_margin $core_right $core_top]
+  -core_area [list $left $bottom [expr {$die_width - $right}] [expr {$die_height - $top}]]
 source $platform_dir/openRoad/make_tracks.tcl
 
 # one tie cell per load, then drop the mapper's buffer chains so placement can rebuild them
@@ -19,11 +21,4 @@ repair_tie_fanout [get_lib_pins */TIELOx1_ASAP7_75t_L/L]
 repair_tie_fanout [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
 remove_buffers
 
-# taps
-set ::env(TAP_CELL_NAME) TAPCELL_ASAP7_75t_L
-set ::env(MACRO_ROWS_HALO_X) 2
-set ::env(MACRO_ROWS_HALO_Y) 2
-source $platform_dir/openRoad/tapcell.tcl
-
-report_design_area
 write_db $out/floorplan.odb

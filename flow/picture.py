@@ -1,4 +1,3 @@
-# klayout -zz -r flow/picture.py -rd def_file=DEF -rd image=PNG -rd lefs="LEF LEF ..."
 import pya
 
 colors = {

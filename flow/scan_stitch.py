@@ -127,7 +127,7 @@ for entry in settings["scan_chains_per_clock"].split(";"):
         # one chain for each receive lane
         groups = [[] for _ in range(count)]
         for flop in members:
-            match = lane_pattern.search(flop.getName())
+            match = lane_pattern.search(flop.getName().replace("\\", ""))
             if match is None:
                 sys.exit(f"scan_stitch: {flop.getName()} on {clock} belongs to no lane")
             groups[int(match.group(1))].append(flop)

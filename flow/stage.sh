@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# usage: flow/stage.sh STAGE COMMAND..., from the repository root with DESIGN and OUT set
 set -euo pipefail
 stage=$1
 shift

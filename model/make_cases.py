@@ -208,12 +208,13 @@ def build_workload(rng, stimulus):
         stimulus.sector(start + index * SECTOR_SPACING, number + index, tracks, clusters)
 
 
-def lost_variant(rng, number, tracks, clusters):
+def lost_variant(rng, number, tracks, clusters, kind):
     unused = [rng.getrandbits(64) for _ in range(model.LANES)]
     packets = model.sector_packets(number, tracks, clusters, unused)
-    kind = rng.choice(("number", "tracks", "clusters"))
+    # a fault on a cluster lane leaves the track packets whole, so the sector is
+    # lost after its load has begun
     if kind == "number":
-        lane = rng.randrange(1, model.LANES)
+        lane = rng.randrange(4, model.LANES)
         packets[lane][0] = model.header_word(model.SECTOR, number + 1, packets[lane][0] & 0xFF)
     else:
         lane = rng.randrange(1, 4) + (4 if kind == "clusters" else 0)
@@ -221,6 +222,9 @@ def lost_variant(rng, number, tracks, clusters):
         shorter = model.sector_packets(number, records[:-1], records[:-1], unused)
         packets[lane] = shorter[lane]
     return packets
+
+
+LOST_KINDS = ("number", "tracks", "clusters")
 
 
 def build_random(rng, stimulus):
@@ -250,7 +254,7 @@ def build_random(rng, stimulus):
             tracks, clusters = random_contents(rng, track_count, cluster_count, config)
             if lost_slots and slot >= lost_slots[0] and track_count > 4 and cluster_count > 4:
                 lost_slots.pop(0)
-                packets = lost_variant(rng, number, tracks, clusters)
+                packets = lost_variant(rng, number, tracks, clusters, LOST_KINDS[len(lost_slots)])
                 previous = stimulus.sector(start, number, tracks, clusters, packets, expect=LOST)
             else:
                 previous = stimulus.sector(start, number, tracks, clusters)

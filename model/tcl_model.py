@@ -28,6 +28,7 @@ SYNC = "sync"
 HEADER = "header"
 DATA = "data"
 DONE = "done"
+DISCARD = "discard"
 
 
 class ModelError(Exception):
@@ -358,6 +359,12 @@ class Receiver:
             if not start:
                 return
             lane.state = HEADER
+        elif lane.state == DISCARD:
+            if not start:
+                return
+            lane.state = DONE
+            lane.pending.appendleft((word, start, line))
+            return
         elif lane.state == DATA:
             if not start:
                 self.payload(lane, word, line)
@@ -386,7 +393,9 @@ class Receiver:
             packet.expected = CONFIG_WORDS
             lane.state = DATA
         else:
-            self.finish(lane, whole=False)
+            # a header of the wrong kind: its packet runs to the next start word
+            packet.whole = False
+            lane.state = DISCARD
 
     def payload(self, lane, word, line):
         packet = lane.packet

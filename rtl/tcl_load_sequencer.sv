@@ -7,6 +7,7 @@ module tcl_load_sequencer
   input  logic         start,
   input  logic         start_buffer,
   input  logic [7:0]   start_track_count,
+  input  logic         abort,
   output logic         free,
   output logic         finish,
   output logic         finish_buffer,
@@ -48,7 +49,7 @@ module tcl_load_sequencer
       active <= 1'b0;
     end else if (start) begin
       active <= 1'b1;
-    end else if (last_step) begin
+    end else if (last_step || abort) begin
       active <= 1'b0;
     end
   end
@@ -118,7 +119,8 @@ module tcl_load_sequencer
     end
   end
 
-  // the buffer is released only after its configuration words have been taken
+  // the buffer is released only after its configuration words have been taken. an aborted
+  // load leaves its pairs in flight, which only reach a set that is no longer owned.
   assign finish = fetch_valid && fetch_last;
   assign finish_buffer = fetch_buffer;
 

@@ -10,7 +10,8 @@ module tcl_rx_fifo #(
   output logic        read_valid,
   output logic        read_start,
   output logic [63:0] read_data,
-  input  logic        read_pop
+  input  logic        read_pop,
+  input  logic        scan_en
 );
 
   localparam int ADDRESS_BITS = $clog2(DEPTH);
@@ -57,10 +58,26 @@ module tcl_rx_fifo #(
     end
   end
 
-  always_ff @(posedge rx_clk) begin
-    if (write_enable) begin
-      storage[write_binary[ADDRESS_BITS-1:0]] <= {write_start, lane_data};
+  // one clock gate an entry, since the library has no enable flip-flop
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic        entry_write;
+    logic        entry_clk;
+    logic [64:0] entry_word;
+
+    assign entry_write = write_enable && write_binary[ADDRESS_BITS-1:0] == ADDRESS_BITS'(entry);
+
+    tcl_clock_gate u_gate (
+      .clk       (rx_clk),
+      .enable    (entry_write),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_word <= {write_start, lane_data};
     end
+
+    assign storage[entry] = entry_word;
   end
 
   always_ff @(posedge rx_clk) begin

@@ -4,7 +4,9 @@ module tcl_sector_scheduler
   input  logic         clk,
   input  logic         rst_n,
 
+  input  logic         sector_load,
   input  logic         sector_accept,
+  input  logic         sector_drop,
   input  logic [1:0]   sector_index,
   input  logic [7:0]   sector_track_count,
   input  logic [7:0]   sector_cluster_count,
@@ -44,15 +46,17 @@ module tcl_sector_scheduler
   input  logic         readout_done
 );
 
-  // accepted sectors waiting for their load, one per buffer
+  // sectors announced by sector_load and waiting for their load, one per buffer
   logic [1:0] waiting;
+  logic [1:0] waiting_accepted;
   logic [7:0] waiting_tracks [2];
   logic [7:0] waiting_clusters [2];
   logic [1:0] waiting_slot_high;
 
-  // register sets, owned from load start until eight cycles after the last pass-2 group
+  // register sets, owned from load start until eight cycles after the last pass-2 group, or
+  // until the drop
   logic [1:0] set_busy;
-  logic [1:0] set_loaded;
+  logic [1:0] set_accepted;
   logic [5:0] set_wait [2];
   logic [7:0] set_tracks [2];
   logic [7:0] set_clusters [2];
@@ -60,22 +64,28 @@ module tcl_sector_scheduler
 
   assign set_slot = {owner_slot[1], owner_slot[0]};
 
-  // load start, bypassing the waiting copy in the cycle of the accept. loads follow the accept order,
-  // so with no sector waiting in the next buffer an accept can only be for that buffer.
+  // load start, bypassing the waiting copy in the cycle of sector_load. loads follow the
+  // sector_load order, so with no sector waiting in the next buffer a sector_load can only be
+  // for that buffer. a dropped sector is always the latest, so a load of it that has begun is
+  // the one in the sequencer, or has ended. it is aborted, because the next sector takes the
+  // same buffer and its track lanes would otherwise fill their FIFOs while it runs.
   logic       load_buffer;
   logic       load_go;
   logic       load_free;
   logic       load_finish;
   logic       load_finish_buffer;
+  logic       load_cancel;
+  logic       load_abort;
   logic [7:0] load_tracks;
-  logic [7:0] load_clusters;
   logic       load_slot_high;
   logic [3:0] load_tiles;
   logic [5:0] load_wait;
 
-  assign load_go = (waiting[load_buffer] || sector_accept) && !set_busy[load_buffer] && load_free;
+  assign load_cancel = sector_drop && sector_index[0] == load_buffer;
+  assign load_abort = sector_drop && !waiting[sector_index[0]];
+  assign load_go = (waiting[load_buffer] || sector_load) && !set_busy[load_buffer] && load_free
+                   && !load_cancel;
   assign load_tracks = waiting[load_buffer] ? waiting_tracks[load_buffer] : sector_track_count;
-  assign load_clusters = waiting[load_buffer] ? waiting_clusters[load_buffer] : sector_cluster_count;
   assign load_slot_high = waiting[load_buffer] ? waiting_slot_high[load_buffer] : sector_index[1];
 
   // pair q of a load whose first step is at cycle L is read at L+q, passes the relay and load bus
@@ -92,6 +102,7 @@ module tcl_sector_scheduler
     .start              (load_go),
     .start_buffer       (load_buffer),
     .start_track_count  (load_tracks),
+    .abort              (load_abort),
     .free               (load_free),
     .finish             (load_finish),
     .finish_buffer      (load_finish_buffer),
@@ -112,6 +123,8 @@ module tcl_sector_scheduler
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       load_buffer <= 1'b0;
+    end else if (load_abort) begin
+      load_buffer <= sector_index[0];
     end else if (load_go) begin
       load_buffer <= !load_buffer;
     end
@@ -134,7 +147,7 @@ module tcl_sector_scheduler
 
   // readouts run in sector order, so a done that comes while this set's results are held is for this set
   assign results_free = !result_busy[array_set] || readout_done;
-  assign pass1_go = set_loaded[pass_set] && set_wait[pass_set] == 6'd0 && !pass2_pending && stream_free;
+  assign pass1_go = set_accepted[pass_set] && set_wait[pass_set] == 6'd0 && !pass2_pending && stream_free;
   assign pass2_go = pass2_pending && distance == 5'd0 && results_free && stream_free;
   assign start_set = pass2_go ? array_set : pass_set;
 
@@ -209,34 +222,54 @@ module tcl_sector_scheduler
 
   // per buffer and set
   for (genvar b = 0; b < 2; b++) begin : g_set
+    logic announce_buffer;
     logic accept_buffer;
+    logic drop_buffer;
     logic load_set_here;
+    logic stays_waiting;
+    logic set_accept;
+    logic set_drop;
 
+    assign announce_buffer = sector_load && sector_index[0] == 1'(b);
     assign accept_buffer = sector_accept && sector_index[0] == 1'(b);
+    assign drop_buffer = sector_drop && sector_index[0] == 1'(b);
     assign load_set_here = load_go && load_buffer == 1'(b);
+    assign stays_waiting = waiting[b] && !load_set_here;
+
+    // an accept or drop is for the waiting sector if there is one, else for the set's own
+    assign set_accept = accept_buffer && !stays_waiting;
+    assign set_drop = drop_buffer && !waiting[b];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         waiting[b] <= 1'b0;
+        waiting_accepted[b] <= 1'b0;
       end else begin
-        waiting[b] <= (waiting[b] || accept_buffer) && !load_set_here;
+        waiting[b] <= (waiting[b] || announce_buffer) && !load_set_here && !drop_buffer;
+        waiting_accepted[b] <= (waiting_accepted[b] || (accept_buffer && waiting[b])) && !load_set_here;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (accept_buffer) begin
+      if (announce_buffer) begin
         waiting_tracks[b] <= sector_track_count;
-        waiting_clusters[b] <= sector_cluster_count;
         waiting_slot_high[b] <= sector_index[1];
       end
     end
 
     always_ff @(posedge clk) begin
+      if (accept_buffer) begin
+        waiting_clusters[b] <= sector_cluster_count;
+      end
+    end
+
+    // the track words stay needed until the load has read them
+    always_ff @(posedge clk) begin
       if (!rst_n) begin
         buffer_busy[b] <= 1'b0;
-      end else if (accept_buffer) begin
+      end else if (announce_buffer) begin
         buffer_busy[b] <= 1'b1;
-      end else if (load_finish && load_finish_buffer == 1'(b)) begin
+      end else if ((load_finish && load_finish_buffer == 1'(b)) || drop_buffer) begin
         buffer_busy[b] <= 1'b0;
       end
     end
@@ -246,32 +279,44 @@ module tcl_sector_scheduler
         set_busy[b] <= 1'b0;
       end else if (load_set_here) begin
         set_busy[b] <= 1'b1;
-      end else if (release_count == 3'd1 && release_set == 1'(b)) begin
+      end else if ((release_count == 3'd1 && release_set == 1'(b)) || set_drop) begin
         set_busy[b] <= 1'b0;
       end
     end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        set_loaded[b] <= 1'b0;
         set_wait[b] <= '0;
       end else if (load_set_here) begin
-        set_loaded[b] <= 1'b1;
         set_wait[b] <= load_wait;
-      end else begin
-        if (pass1_go && pass_set == 1'(b)) begin
-          set_loaded[b] <= 1'b0;
-        end
-        if (set_wait[b] != 6'd0) begin
-          set_wait[b] <= set_wait[b] - 6'd1;
-        end
+      end else if (set_wait[b] != 6'd0) begin
+        set_wait[b] <= set_wait[b] - 6'd1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        set_accepted[b] <= 1'b0;
+      end else if (set_accept) begin
+        set_accepted[b] <= 1'b1;
+      end else if (load_set_here) begin
+        set_accepted[b] <= waiting_accepted[b];
+      end else if (pass1_go && pass_set == 1'(b)) begin
+        set_accepted[b] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (set_accept) begin
+        set_clusters[b] <= sector_cluster_count;
+      end else if (load_set_here) begin
+        set_clusters[b] <= waiting_clusters[b];
       end
     end
 
     always_ff @(posedge clk) begin
       if (load_set_here) begin
         set_tracks[b] <= load_tracks;
-        set_clusters[b] <= load_clusters;
         owner_slot[b] <= {load_slot_high, 1'(b)};
       end
     end
@@ -342,10 +387,18 @@ module tcl_sector_scheduler
 
   // hazards
   always_ff @(posedge clk) begin
-    if (rst_n && sector_accept) begin
-      assert (!buffer_busy[sector_index[0]] && !slot_busy[sector_index]);
+    if (rst_n && sector_load) begin
+      assert (!buffer_busy[sector_index[0]] && !waiting[sector_index[0]]);
       assert (waiting[load_buffer] || sector_index[0] == load_buffer);
-      assert (sector_track_count <= 8'(MAX_RECORDS) && sector_cluster_count <= 8'(MAX_RECORDS));
+      assert (sector_track_count <= 8'(MAX_RECORDS));
+    end
+    if (rst_n && sector_accept) begin
+      assert (!slot_busy[sector_index] && sector_cluster_count <= 8'(MAX_RECORDS));
+      assert (waiting[sector_index[0]] || (set_busy[sector_index[0]] && !set_accepted[sector_index[0]]));
+    end
+    if (rst_n && sector_drop) begin
+      assert (waiting[sector_index[0]] || (set_busy[sector_index[0]] && !set_accepted[sector_index[0]]));
+      assert (!(load_abort && load_go));
     end
     if (rst_n) begin
       assert (!(stream_end && readout_pending));

@@ -102,18 +102,6 @@ module tcl_tile
     .phi_window    (phi_window)
   );
 
-  // a set is loaded only while no group can read it
-  always_ff @(posedge core_clk) begin
-    if (core_rst_n) begin
-      for (int set = 0; set < 2; set++) begin
-        if (|track_write[set]) begin
-          assert (!(clu_in_valid && clu_in_set == 1'(set)));
-          assert (!(clu_out_valid && !clu_out_pass && clu_out_set == 1'(set)));
-        end
-      end
-    end
-  end
-
   // cluster fields
   logic [COLUMNS-1:0][TIME_BITS-1:0]  cluster_time;
   logic [COLUMNS-1:0][ANGLE_BITS-1:0] cluster_phi;
@@ -127,25 +115,44 @@ module tcl_tile
     assign forward_time[column] = clu_out_data[RECORD_BITS*column+32 +: TIME_BITS];
   end
 
-  // pass-2 pipeline
-  logic distance_enable;
-  logic candidate_enable;
-  logic candidate_valid;
-  logic best_valid;
+  // group control, cycles T+1 to T+3
+  // kept apart from clu_out, whose registers drive the east pins
+  logic       distance_enable;
+  logic [1:0] sum_select;
+  logic       candidate_enable;
+  logic       candidate_valid;
+  logic       best_valid;
 
   assign distance_enable = clu_in_valid & clu_in_pass;
-  assign candidate_enable = clu_out_valid & clu_out_pass;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
+      sum_select <= 2'b00;
+      candidate_enable <= 1'b0;
       candidate_valid <= 1'b0;
       best_valid <= 1'b0;
     end else begin
+      sum_select[0] <= clu_in_valid & !clu_in_pass & !clu_in_set;
+      sum_select[1] <= clu_in_valid & !clu_in_pass & clu_in_set;
+      candidate_enable <= distance_enable;
       candidate_valid <= candidate_enable;
       best_valid <= candidate_valid;
     end
   end
 
+  // a set is loaded only while no group can read it
+  always_ff @(posedge core_clk) begin
+    if (core_rst_n) begin
+      for (int set = 0; set < 2; set++) begin
+        if (|track_write[set]) begin
+          assert (!(clu_in_valid && clu_in_set == 1'(set)));
+          assert (!sum_select[set]);
+        end
+      end
+    end
+  end
+
+  // pass-2 group fields
   logic                              candidate_clk;
   logic                              candidate_set;
   logic [GROUP_BITS-1:0]             candidate_group;
@@ -182,7 +189,6 @@ module tcl_tile
   end
 
   // track slices
-  logic                                            sum_valid;
   logic [WINDOW_BITS-1:0]                          compare_eta_window;
   logic [WINDOW_BITS-1:0]                          compare_phi_window;
   logic [TILE_TRACKS-1:0][COLUMNS-1:0][WEIGHT_BITS-1:0]  slice_weight;
@@ -191,7 +197,6 @@ module tcl_tile
   logic [TILE_TRACKS-1:0][1:0][CLUSTER_INDEX_BITS-1:0]   result_cluster;
   logic [TILE_TRACKS-1:0][1:0][TIME_BITS-1:0]            result_time;
 
-  assign sum_valid = clu_out_valid & !clu_out_pass;
   assign compare_eta_window = eta_window[clu_in_set];
   assign compare_phi_window = phi_window[clu_in_set];
 
@@ -215,8 +220,7 @@ module tcl_tile
       .cluster_eta      (cluster_eta),
       .eta_window       (compare_eta_window),
       .phi_window       (compare_phi_window),
-      .sum_valid        (sum_valid),
-      .sum_set          (clu_out_set),
+      .sum_select       (sum_select),
       .sum_weight       (slice_weight[track]),
       .sum_product      (slice_product[track]),
       .candidate_enable (candidate_enable),
@@ -247,6 +251,7 @@ module tcl_tile
 
     tcl_tile_column_sum u_sum (
       .clk          (core_clk),
+      .rst_n        (core_rst_n),
       .weight       (column_weight),
       .product      (column_product),
       .local_weight (local_weight[column]),
@@ -256,7 +261,6 @@ module tcl_tile
 
   tcl_tile_chain u_chain (
     .clk            (core_clk),
-    .rst_n          (core_rst_n),
     .local_weight   (local_weight),
     .local_time     (local_time),
     .sum_in_weight  (sum_in_weight),
@@ -276,7 +280,7 @@ module tcl_tile
     end
   end
 
-  // unmatched tracks read 0, their fields may be stale
+  // an unmatched track reads 0 because its fields may be stale
   for (genvar half = 0; half < 2; half++) begin : g_read
     logic [RECORD_BITS/2-1:0] entry;
 

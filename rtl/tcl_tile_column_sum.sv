@@ -2,6 +2,7 @@ module tcl_tile_column_sum
   import tcl_pkg::*;
 (
   input  logic                                      clk,
+  input  logic                                      rst_n,
   input  logic [TILE_TRACKS-1:0][WEIGHT_BITS-1:0]   weight,
   input  logic [TILE_TRACKS-1:0][PRODUCT_BITS-1:0]  product,
   output logic [SUM_WEIGHT_BITS-1:0]                local_weight,
@@ -55,12 +56,20 @@ module tcl_tile_column_sum
   end
 
   // carry-propagate, cycle T+2
+  // the chain adds these terms with nothing in front of its adder, so reset
+  // clears them here. a group that entered three cycles before reset can still
+  // reach sum_out in the first reset cycle.
   logic [WEIGHT_WIDTH-1:0] weight_total;
   logic [TIME_WIDTH-1:0]   time_total;
 
   always_ff @(posedge clk) begin
-    weight_total <= weight_sum + weight_carry;
-    time_total <= time_sum + time_carry;
+    if (!rst_n) begin
+      weight_total <= '0;
+      time_total <= '0;
+    end else begin
+      weight_total <= weight_sum + weight_carry;
+      time_total <= time_sum + time_carry;
+    end
   end
 
   assign local_weight = SUM_WEIGHT_BITS'(weight_total);

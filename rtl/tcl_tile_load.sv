@@ -67,9 +67,9 @@ module tcl_tile_load
   end
 
   // unpack and class decode
-  // Records R1 and R2 straddle two words. Their low part is taken from the
-  // upper bits of the previous pair, which this tile captured last because
-  // the six pairs of a track load arrive in order.
+  // records R1 and R2 straddle two words. their low part comes from the upper
+  // bits of the previous pair, the last one this tile captured, because the
+  // six pairs of a track load arrive in order.
   for (genvar word = 0; word < 2; word++) begin : g_unpack
     logic [RECORD_BITS-1:0] record_next;
     logic [RECORD_BITS-1:0] record;
@@ -184,8 +184,8 @@ module tcl_tile_load
   end
 
   // class look-up and weight x time
-  // The set and class are decoded one-hot in the unpack stage, which has
-  // slack, so that the look-up here is a single AND-OR in front of the multiply.
+  // set and class are decoded one-hot in the unpack stage, which has slack,
+  // to leave only an AND-OR look-up in front of the multiply
   logic [1:0][WINDOW_BITS-1:0]  record_window;
   logic [1:0][WEIGHT_BITS-1:0]  record_weight;
   logic [1:0][PRODUCT_BITS-1:0] record_product;
@@ -221,7 +221,7 @@ module tcl_tile_load
   end
 
   // track writes
-  // Track 4r+l is record r of lane l. Lanes 0 and 2 ride pairs 0 to 2, lanes 1
+  // track 4r+l is record r of lane l. lanes 0 and 2 ride pairs 0 to 2, lanes 1
   // and 3 pairs 3 to 5, and records 2 and 3 both complete in the third pair.
   for (genvar track = 0; track < TILE_TRACKS; track++) begin : g_track
     localparam int LANE = track % TRACK_LANES;

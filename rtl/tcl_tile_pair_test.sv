@@ -15,9 +15,9 @@ module tcl_tile_pair_test
   output logic                   time_negative
 );
 
-  // A negative difference is tested in one's complement, which is one below
-  // its magnitude. The sign is appended below the magnitude and a 1 below the
-  // window, so one compare covers both signs without a negate.
+  // a negative difference is tested in one's complement, one below its
+  // magnitude. appending the sign below the magnitude and a 1 below the window
+  // lets one compare cover both signs without a negate.
 
   // eta, signed
   logic [ANGLE_BITS:0]   eta_delta;
@@ -42,8 +42,8 @@ module tcl_tile_pair_test
   assign phi_inside = {1'b0, phi_magnitude, phi_sign} < {phi_window, 1'b1};
 
   // time, unsigned
-  // The window has 12 bits, so the bits above them only have to repeat the
-  // sign, which is checked beside the 12-bit compare rather than before it.
+  // with a 12-bit window the upper bits of a near difference only repeat the
+  // sign. they are checked beside the 12-bit compare rather than in front of it.
   logic [TIME_BITS:0]     time_delta;
   logic                   time_sign;
   logic                   time_near;
@@ -58,8 +58,8 @@ module tcl_tile_pair_test
 
   assign compatible = eta_inside & phi_inside & time_inside;
 
-  // abs(dt) is time_offset + time_negative, added a cycle later to keep the
-  // increment out of this stage; 12 bits hold it when the pair is compatible
+  // abs(dt) is time_offset + time_negative. the increment is left to the next
+  // cycle to keep it out of this stage, and 12 bits hold it for a compatible pair
   assign time_offset = time_magnitude;
   assign time_negative = time_sign;
 

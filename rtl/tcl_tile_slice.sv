@@ -25,8 +25,7 @@ module tcl_tile_slice
   input  logic [WINDOW_BITS-1:0]                phi_window,
 
   // pass 1
-  input  logic                                  sum_valid,
-  input  logic                                  sum_set,
+  input  logic [1:0]                            sum_select,
   output logic [COLUMNS-1:0][WEIGHT_BITS-1:0]   sum_weight,
   output logic [COLUMNS-1:0][PRODUCT_BITS-1:0]  sum_product,
 
@@ -130,13 +129,15 @@ module tcl_tile_slice
   end
 
   // pass-1 terms, cycle T+1
-  logic [COLUMNS-1:0] sum_mask;
+  logic [WEIGHT_BITS-1:0]  selected_weight;
+  logic [PRODUCT_BITS-1:0] selected_product;
 
-  assign sum_mask = hit & {COLUMNS{sum_valid}};
+  assign selected_weight = (stored_weight[0] & {WEIGHT_BITS{sum_select[0]}}) | (stored_weight[1] & {WEIGHT_BITS{sum_select[1]}});
+  assign selected_product = (stored_product[0] & {PRODUCT_BITS{sum_select[0]}}) | (stored_product[1] & {PRODUCT_BITS{sum_select[1]}});
 
   for (genvar column = 0; column < COLUMNS; column++) begin : g_term
-    assign sum_weight[column] = stored_weight[sum_set] & {WEIGHT_BITS{sum_mask[column]}};
-    assign sum_product[column] = stored_product[sum_set] & {PRODUCT_BITS{sum_mask[column]}};
+    assign sum_weight[column] = selected_weight & {WEIGHT_BITS{hit[column]}};
+    assign sum_product[column] = selected_product & {PRODUCT_BITS{hit[column]}};
   end
 
   // nearest of each column pair, cycle T+1
@@ -174,13 +175,14 @@ module tcl_tile_slice
     candidate_distance <= pair_distance;
   end
 
-  // nearest column, cycle T+2; a tie keeps the lower column
+  // nearest column, cycle T+2
   logic                   take_high;
   logic                   best_found;
   logic [1:0]             best_column;
   logic [WINDOW_BITS-1:0] best_distance;
   logic                   best_clk;
 
+  // a tie keeps the lower column
   assign take_high = candidate_found[1] & (!candidate_found[0] | (candidate_distance[1] < candidate_distance[0]));
 
   tcl_clock_gate u_best_gate (
@@ -196,14 +198,15 @@ module tcl_tile_slice
     best_distance <= candidate_distance[take_high];
   end
 
-  // running best, cycle T+3; a tie keeps the earlier group
+  // running best, cycle T+3
   logic [1:0][WINDOW_BITS-1:0] running_distance;
   logic                        improves;
 
+  // a tie keeps the earlier group
   assign improves = best_found & (!result_matched[update_set] | (best_distance < running_distance[update_set]));
 
-  // A write without a match happens only for group 0 and leaves the fields
-  // stale, which is safe because readout masks them with the match bit.
+  // a write without a match happens only for group 0. it leaves the fields
+  // stale, and readout masks them with the match bit.
   for (genvar set = 0; set < 2; set++) begin : g_result
     logic                          result_write;
     logic                          result_clk;

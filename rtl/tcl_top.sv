@@ -87,7 +87,8 @@ module tcl_top
       .read_valid  (fifo_valid[lane]),
       .read_start  (fifo_start[lane]),
       .read_data   (fifo_data[64*lane +: 64]),
-      .read_pop    (fifo_pop[lane])
+      .read_pop    (fifo_pop[lane]),
+      .scan_en     (scan_en)
     );
   end
 
@@ -105,7 +106,9 @@ module tcl_top
   logic [63:0]  config_word_data;
   logic         config_bind;
   logic         config_bind_buffer;
+  logic         sector_load;
   logic         sector_accept;
+  logic         sector_drop;
   logic [1:0]   sector_index;
   logic [7:0]   sector_track_count;
   logic [7:0]   sector_cluster_count;
@@ -133,7 +136,9 @@ module tcl_top
     .config_word_data      (config_word_data),
     .config_bind           (config_bind),
     .config_bind_buffer    (config_bind_buffer),
+    .sector_load           (sector_load),
     .sector_accept         (sector_accept),
+    .sector_drop           (sector_drop),
     .sector_index          (sector_index),
     .sector_track_count    (sector_track_count),
     .sector_cluster_count  (sector_cluster_count),
@@ -147,6 +152,7 @@ module tcl_top
   tcl_config_decoder u_config (
     .clk          (core_clk),
     .rst_n        (core_rst_sync_n),
+    .scan_en      (scan_en),
     .word_valid   (config_word_valid),
     .word_index   (config_word_index),
     .word_data    (config_word_data),
@@ -224,7 +230,9 @@ module tcl_top
   tcl_sector_scheduler u_scheduler (
     .clk                  (core_clk),
     .rst_n                (core_rst_sync_n),
+    .sector_load          (sector_load),
     .sector_accept        (sector_accept),
+    .sector_drop          (sector_drop),
     .sector_index         (sector_index),
     .sector_track_count   (sector_track_count),
     .sector_cluster_count (sector_cluster_count),

@@ -26,7 +26,9 @@ module tcl_unpacker
   output logic         config_bind,
   output logic         config_bind_buffer,
 
+  output logic         sector_load,
   output logic         sector_accept,
+  output logic         sector_drop,
   output logic [1:0]   sector_index,
   output logic [7:0]   sector_track_count,
   output logic [7:0]   sector_cluster_count,
@@ -62,6 +64,8 @@ module tcl_unpacker
     logic        broken;
     logic        broken_next;
     logic        config_packet;
+    logic        parked;
+    logic        held;
     logic [5:0]  remaining;
     logic        pop;
     logic        take;
@@ -122,19 +126,24 @@ module tcl_unpacker
         end
         DATA: begin
           if (head_header) begin
-            broken_next = !config_packet;
-            state_next = config_packet ? HEADER : DONE;
+            broken_next = broken | !config_packet;
+            state_next = config_packet && !held ? HEADER : DONE;
           end else if (head_word && (config_packet || word_grant[lane])) begin
             pop = 1'b1;
             if (remaining == 6'd1) begin
-              state_next = config_packet ? HEADER : DONE;
+              state_next = config_packet && !held ? HEADER : DONE;
             end
           end
         end
+        // lane 0 may take a CONFIG packet while it waits, but no SECTOR header
         DONE: begin
           if (barrier) begin
             broken_next = 1'b0;
             state_next = HEADER;
+          end else if (fifo_valid[lane] && header_config) begin
+            pop = 1'b1;
+            take = 1'b1;
+            state_next = DATA;
           end
         end
       endcase
@@ -154,25 +163,41 @@ module tcl_unpacker
       if (take) begin
         remaining <= header_config ? 6'(CONFIG_WORDS) : lane_words;
         word_index[lane] <= '0;
-        sector_number[lane] <= fifo_data[64*lane + 44 +: 16];
-        record_count[lane] <= head_count;
       end else if (pop && state == DATA) begin
         remaining <= remaining - 6'd1;
         word_index[lane] <= word_index[lane] + 5'd1;
       end
     end
 
+    // sector fields, which a CONFIG header leaves alone
+    always_ff @(posedge clk) begin
+      if (take && !header_config) begin
+        sector_number[lane] <= fifo_data[64*lane + 44 +: 16];
+        record_count[lane] <= head_count;
+      end
+    end
+
     assign fifo_pop[lane] = pop;
     assign word_request[lane] = state == DATA && head_word && !config_packet;
-    assign lane_done[lane] = state == DONE;
+    assign lane_done[lane] = state == DONE || parked;
     assign lane_broken[lane] = broken;
-    assign lane_started[lane] = (state == DATA && !config_packet) || state == DONE || broken;
+    assign lane_started[lane] = (state == DATA && !config_packet) || lane_done[lane] || broken;
+    assign held = parked && !barrier;
 
     // configuration words and binding ride lane 0
     if (CONFIG_LANE) begin : g_config
       always_ff @(posedge clk) begin
         if (take) begin
           config_packet <= header_config;
+        end
+      end
+
+      // CONFIG packet taken at the barrier
+      always_ff @(posedge clk) begin
+        if (!core_rst_n || !rx_rst_n) begin
+          parked <= 1'b0;
+        end else begin
+          parked <= state_next == DATA && (state == DONE || parked) && !barrier;
         end
       end
 
@@ -193,6 +218,7 @@ module tcl_unpacker
       end
     end else begin : g_sector_only
       assign config_packet = 1'b0;
+      assign parked = 1'b0;
     end
   end
 
@@ -253,6 +279,8 @@ module tcl_unpacker
   logic [TRACK_LANES-1:1] track_count_match;
   logic [TRACK_LANES-1:1] cluster_count_match;
   logic [LANES-1:1]       number_match;
+  logic                   load_ready;
+  logic                   load_sent;
   logic                   accept;
 
   for (genvar place = 1; place < TRACK_LANES; place++) begin : g_count_match
@@ -264,20 +292,39 @@ module tcl_unpacker
     assign number_match[lane] = sector_number[lane] == sector_number[0];
   end
 
-  // the last cluster word must be written by the end of the barrier cycle
-  assign barrier = rx_rst_n && (&lane_done) && !(|(cluster_write_valid & ~cluster_write_ready));
+  // the tracks can be loaded once the track lanes agree, ahead of the cluster lanes
+  assign load_ready = rx_rst_n && (&lane_done[TRACK_LANES-1:0]) && !(|lane_broken[TRACK_LANES-1:0])
+                      && (&number_match[TRACK_LANES-1:1]) && (&track_count_match)
+                      && record_count[0] <= 8'(MAX_RECORDS);
+
+  // the last cluster word must be written by the end of the barrier cycle, and
+  // the barrier waits for sector_load, so that an accept always follows it
+  assign barrier = rx_rst_n && (&lane_done) && !(|(cluster_write_valid & ~cluster_write_ready))
+                   && (load_sent || !load_ready);
   assign accept = !(|lane_broken) && (&number_match) && (&track_count_match) && (&cluster_count_match)
                   && record_count[0] <= 8'(MAX_RECORDS) && record_count[TRACK_LANES] <= 8'(MAX_RECORDS);
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       sector_count <= '0;
+      load_sent <= 1'b0;
+      sector_load <= 1'b0;
       sector_accept <= 1'b0;
+      sector_drop <= 1'b0;
       lost_sectors <= '0;
     end else begin
       sector_count <= sector_count + 2'(barrier && accept);
+      load_sent <= (load_sent || load_ready) && !barrier && rx_rst_n;
+      sector_load <= load_ready && !load_sent;
       sector_accept <= barrier && accept;
+      sector_drop <= load_sent && (!rx_rst_n || (barrier && !accept));
       lost_sectors <= lost_sectors + 8'((barrier && !accept) || (!rx_rst_n && (|lane_started)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst_n && barrier && accept) begin
+      assert (load_sent);
     end
   end
 
@@ -285,8 +332,8 @@ module tcl_unpacker
     sector_index <= sector_count;
   end
 
-  // the lane registers hold through the accept cycle, because the next
-  // header is taken in that cycle at the earliest
+  // the lane registers hold from sector_load through the accept cycle, because
+  // the next SECTOR header is taken in that cycle at the earliest
   assign sector_track_count = record_count[0];
   assign sector_cluster_count = record_count[TRACK_LANES];
 

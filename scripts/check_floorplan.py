@@ -1,5 +1,3 @@
-#!/usr/bin/env python3
-# usage: openroad -python -exit scripts/check_floorplan.py DESIGN [DATABASE]
 import os
 import re
 import sys
@@ -76,11 +74,41 @@ macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
 cell_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in cells)
 macro_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in macros)
 utilization = 100.0 * cell_area / (core.area() - macro_area)
-target = float(settings["utilization"])
-# placement repair adds buffers and upsizes cells on top of the floorplan's target
-if not target - 2.0 <= utilization <= target + 15.0:
-    fail(f"standard-cell utilization is {utilization:.1f}%, expected {target:.0f}% "
-         f"at the floorplan and at most {target + 15.0:.0f}% after placement repair")
+if "utilization" in settings:
+    target = float(settings["utilization"])
+    # placement repair adds buffers and upsizes cells on top of the floorplan's target
+    if not target - 2.0 <= utilization <= target + 15.0:
+        fail(f"standard-cell utilization is {utilization:.1f}%, expected {target:.0f}% "
+             f"at the floorplan and at most {target + 15.0:.0f}% after placement repair")
+elif utilization > float(settings["utilization_max"]):
+    fail(f"standard-cell utilization is {utilization:.1f}%, at most {settings['utilization_max']}% allowed")
+
+# macro orientation and the tile row
+orients = settings.get("macro_orient", "").split()
+for pattern, orient in zip(orients[0::2], orients[1::2]):
+    matched = [macro for macro in macros if re.fullmatch(pattern, macro.getName().replace("\\", ""))]
+    if not matched:
+        fail(f"no macro matches {pattern}")
+    for macro in matched:
+        if macro.getOrient() != orient:
+            fail(f"macro {macro.getName()} is {macro.getOrient()}, expected {orient}")
+if "tile_row_y" in settings:
+    tiles = sorted((macro for macro in macros if re.fullmatch(r"u_tile\d", macro.getName())),
+                   key=lambda macro: macro.getBBox().xMin())
+    if [tile.getName() for tile in tiles] != [f"u_tile{index}" for index in range(8)]:
+        fail("tiles u_tile0 to u_tile7 are not in one row from west to east")
+    for tile in tiles:
+        if tile.getBBox().yMax() != core.yMax() or tile.getBBox().yMin() != tiles[0].getBBox().yMin():
+            fail(f"tile {tile.getName()} is not on the row along the north edge of the core")
+    for west, east in zip(tiles, tiles[1:]):
+        channel = microns(east.getBBox().xMin() - west.getBBox().xMax())
+        if abs(channel - float(settings["tile_channel"])) > 0.001 or channel > 10.0:
+            fail(f"channel between {west.getName()} and {east.getName()} is {channel:.3f} um")
+    band = tiles[0].getBBox().yMin() - int(float(settings["tile_halo"]) * dbu)
+    for inst in cells:
+        if inst.getBBox().yMax() > band:
+            fail(f"cell {inst.getName()} lies in the tile row or its channels")
+            break
 
 # placement and keep-outs
 unplaced = [inst.getName() for inst in block.getInsts() if not inst.isPlaced()]
@@ -112,12 +140,17 @@ for key, value in settings.items():
         layers = settings[f"pin_layers_{side}"].split()
         for pattern in value.split():
             rules.append((re.compile(pattern.replace("*", ".*")), side, layers))
+# supply shapes near the die edge, where the pins are
+edge_band = 2 * dbu
 supply_shapes = []
 for net in block.getNets():
     if net.isSpecial():
         for wire in net.getSWires():
             for box in wire.getWires():
-                if not box.isVia() and box.getTechLayer().getName() not in ("M1", "M2"):
+                if box.isVia() or box.getTechLayer().getName() in ("M1", "M2"):
+                    continue
+                if (box.xMin() < die.xMin() + edge_band or box.xMax() > die.xMax() - edge_band
+                        or box.yMin() < die.yMin() + edge_band or box.yMax() > die.yMax() - edge_band):
                     supply_shapes.append(box)
 pin_boxes = {}
 for term in block.getBTerms():
@@ -235,13 +268,37 @@ def scan_source(net):
 
 
 scan_flops = [inst for inst in cells if inst.getMaster().getName().startswith("SDFH")]
+# flops with an asynchronous reset (the reset synchronizers) have no scan twin
 plain_flops = [inst.getName() for inst in cells
-               if re.match(r"(DFF|DHL|DLL)", inst.getMaster().getName())]
-allowed_plain = re.compile(settings.get("scan_exempt", "^$"))
-for name in plain_flops:
-    if not allowed_plain.search(name):
-        fail(f"flop {name} is not a scan flop")
-        break
+               if re.match(r"(DFF|DHL|DLL)", inst.getMaster().getName())
+               and not inst.getMaster().getName().startswith("DFFASR")]
+if plain_flops:
+    fail(f"{len(plain_flops)} flops are not scan flops, first {plain_flops[0]}")
+
+def source_key(source):
+    if isinstance(source, odb.dbBTerm):
+        return source.getName()
+    if source.getInst().getMaster().isBlock():
+        return f"{source.getInst().getName()}/{source.getMTerm().getName()}"
+    return source.getInst().getName()
+
+
+def block_entry(net):
+    """The hardened block's scan output that continues a chain whose net enters the block."""
+    pending = [net]
+    while pending:
+        current = pending.pop()
+        for term in current.getITerms():
+            if term.isOutputSignal():
+                continue
+            inst = term.getInst()
+            match = re.fullmatch(r"scan_in\[(\d+)\]", term.getMTerm().getName())
+            if inst.getMaster().isBlock() and match:
+                return f"{inst.getName()}/scan_out[{match.group(1)}]"
+            if is_repeater(inst) and inst.getFirstOutput().getNet() is not None:
+                pending.append(inst.getFirstOutput().getNet())
+    return None
+
 
 follower = {}
 for flop in scan_flops:
@@ -249,7 +306,7 @@ for flop in scan_flops:
     if source is None:
         fail(f"scan flop {flop.getName()} has no scan input")
         continue
-    key = source.getName() if isinstance(source, odb.dbBTerm) else source.getInst().getName()
+    key = source_key(source)
     if key in follower:
         fail(f"{key} feeds the scan inputs of both {follower[key].getName()} and {flop.getName()}")
     follower[key] = flop
@@ -263,6 +320,8 @@ for term in block.getBTerms():
     index = int(match.group(1))
     walk = []
     key = term.getName()
+    if key not in follower and term.getNet() is not None:
+        key = block_entry(term.getNet()) or key
     while key in follower:
         flop = follower[key]
         if flop.getName() in on_chain:
@@ -273,7 +332,9 @@ for term in block.getBTerms():
         key = flop.getName()
     end = block.findBTerm(f"scan_out[{index}]")
     last = scan_source(end.getNet()) if end is not None else None
-    last_name = None if last is None or isinstance(last, odb.dbBTerm) else last.getInst().getName()
+    last_name = None if last is None else source_key(last)
+    if walk and "first_stage" in walk[-1].getName():
+        fail(f"scan chain {index} ends on the synchronizer stage {walk[-1].getName()}")
     if not walk:
         fail(f"scan chain {index} holds no flop")
     elif last_name != walk[-1].getName():

@@ -27,3 +27,67 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched by location after synthesis"
+
+# port budgets of the tile, derived from the tile-to-tile paths in the specification
+[[timing.port]]
+name = "clu_in_*"
+modes = ["func"]
+input_ns = [0.0, 0.2]
+
+[[timing.port]]
+name = "sum_in_*"
+modes = ["func"]
+input_ns = [0.0, 0.2]
+
+[[timing.port]]
+name = "clu_out_*"
+modes = ["func"]
+output_ns = [0.0, 0.78]
+
+[[timing.port]]
+name = "sum_out_*"
+modes = ["func"]
+output_ns = [0.0, 0.78]
+
+[[timing.port]]
+name = "hit_in_*"
+modes = ["func"]
+input_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "hit_out_*"
+modes = ["func"]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "load_*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "res_*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "tile_index*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "core_rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]

@@ -34,3 +34,21 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched by location after synthesis"
+
+# ports that the specification gives no budget: the status count and the scan ports
+[[timing.port]]
+name = "lost_sectors*"
+modes = ["func"]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]

@@ -172,6 +172,10 @@ module tcl_tb;
   bit script_done;
   int overrun_limit;
 
+  // cycles in which the link receiver withheld link_ready from an offered word
+  int withheld_cycles;
+  int withheld_at_line [RX_LINES];
+
   function automatic real taken_ns(input int sector);
     return rx_origin_ns + real'(int'(sector_table[sector][87:56]) + 1) * RX_PERIOD_NS;
   endfunction
@@ -217,6 +221,9 @@ module tcl_tb;
     if (rx_running && !script_done) begin
       if (rx_line == 0) begin
         rx_origin_ns = $realtime;
+      end
+      if (rx_line > 0) begin
+        withheld_at_line[rx_line - 1] = withheld_cycles;
       end
       if (rx_line < rx_count) begin
         rx_rst_n <= ~rx_script[rx_line][520];
@@ -346,7 +353,9 @@ module tcl_tb;
     must_left -= int'(expected_must[match]);
     done_ns[linked] = $realtime;
     linked++;
-    latency = int'($ceil(($realtime - taken_ns(expected_sector[match])) / period_ns - 1.0e-6));
+    // the latency limit holds with the receiver ready, so cycles it withheld are not counted
+    latency = int'($ceil(($realtime - taken_ns(expected_sector[match])) / period_ns - 1.0e-6))
+              - (withheld_cycles - withheld_at_line[int'(sector_table[expected_sector[match]][87:56])]);
     if (latency > latency_worst) begin
       latency_worst = latency;
     end
@@ -432,6 +441,10 @@ module tcl_tb;
       link_ready_last = link_ready;
       link_data_last = link_data;
       core_rst_n_last = core_rst_n;
+
+      if (link_valid && !link_ready) begin
+        withheld_cycles++;
+      end
 
       // scoreboard
       if (link_valid && link_ready && !finished) begin

@@ -272,6 +272,19 @@ def test_broken_packet_is_lost_and_counted():
     assert receiver.lost_sectors == 1
 
 
+def test_wrong_header_kind_runs_to_next_start_word():
+    stim = stimulus()
+    stim.config(10, OPEN)
+    packets = model.sector_packets(2, *spanned(16, 2))
+    packets[3][0] = model.header_word(0x7, 2, 16)
+    stim.sector(30, 2, *spanned(16, 2), packets=packets, expect=make_cases.LOST)
+    stim.sector(70, 3, *spanned(16, 3))
+    receiver = receive(stim)
+    assert [s.status for s in receiver.sectors] == [model.NEVER, model.MUST]
+    assert receiver.sectors[1].tracks == spanned(16, 3)[0]
+    assert receiver.lost_sectors == 1
+
+
 def test_mismatches_are_lost_and_counted():
     tracks, clusters = spanned(20)
     variants = []

@@ -10,6 +10,7 @@ set aspect 1.5
 set die_width 105.624
 set die_height 157.41
 set core_margin 1.08
+set macro_halo 2.0
 
 # pins
 set pins_west {clu_in_* sum_in_* hit_in_*}
@@ -24,8 +25,8 @@ set pin_length 0.5
 # grid, straps as {width spacing pitch offset} in um
 # M6 has 2460 tracks over the tile's height and the west-east buses need about
 # 620 of them (257 through-bus pins and their routes, and room for the stream
-# and sum routes that leave M4). A VDD and VSS pair blocks 12 tracks, so a
-# 5.4 um pitch costs 14% of M6 and leaves about 2100 tracks. Pre-CTS estimates
+# and sum routes that leave M4). a VDD and VSS pair blocks 12 tracks, so a
+# 5.4 um pitch costs 14% of M6 and leaves about 2100 tracks. pre-CTS estimates
 # at a 0.25 toggle rate gave 0.17% static drop at this pitch and 0.26% at 10.8.
 set m5_straps {0.12 0.072 5.4 2.7}
 set m6_straps {0.288 0.096 5.4 2.7}

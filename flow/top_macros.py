@@ -1,0 +1,91 @@
+import re
+import sys
+
+import odb
+from openroad import Design, Tech
+
+from settings import read_settings
+
+database_path = sys.argv[1]
+settings = read_settings("tcl_top")
+tech = Tech()
+design = Design(tech)
+design.readDb(database_path)
+block = design.getBlock()
+dbu = block.getDbUnitsPerMicron()
+core = block.getCoreArea()
+
+
+def um(value):
+    return int(round(float(value) * dbu))
+
+
+def find(pattern):
+    """Instances whose name matches pattern, in the order of the pattern's index."""
+    found = []
+    for inst in block.getInsts():
+        match = re.fullmatch(pattern, inst.getName().replace("\\", ""))
+        if match:
+            found.append((int(match.group(1)), inst))
+    if not found:
+        sys.exit(f"top_macros: no instance matches {pattern}")
+    return [inst for _, inst in sorted(found, key=lambda pair: pair[0])]
+
+
+def snap(value):
+    # sites, M3 and M5 tracks share a 0.432 um grid
+    step = um(0.432)
+    return (value // step) * step
+
+
+def place(inst, x, y, orient):
+    x, y = snap(x), snap(y)
+    inst.setOrient(orient)
+    inst.setLocation(x, y)
+    # the location moves the origin, so set it again once the box is known
+    box = inst.getBBox()
+    inst.setLocation(x - (box.xMin() - x), y - (box.yMin() - y))
+    inst.setPlacementStatus("FIRM")
+    box = inst.getBBox()
+    print(f"top_macros: {inst.getName()} {orient} at ({box.xMin() / dbu:.3f}, {box.yMin() / dbu:.3f})")
+
+
+# tiles, 0 at the west, flush with the top of the core
+tiles = find(r"u_tile(\d)")
+channel = um(settings["tile_channel"])
+row_y = um(settings["tile_row_y"])
+x = core.xMin()
+for tile in tiles:
+    place(tile, x, row_y, "R0")
+    x += tile.getMaster().getWidth() + channel
+if x - channel > core.xMax() or row_y + tiles[0].getMaster().getHeight() > core.yMax():
+    sys.exit("top_macros: the tile row does not fit the core")
+
+# cluster table below tile 0, pins (west edge in R0) turned east towards the stream generator
+gap = um(settings["macro_gap"])
+cluster = find(r"u_cluster_table\.g_column\[(\d)\]\.u_sram\.u_macro")
+x = core.xMin()
+for macro in cluster:
+    place(macro, x, core.yMin(), "MY")
+    x += macro.getMaster().getWidth() + gap
+
+# track table at the middle, two macros each side of the load logic, pins facing it
+track = find(r"u_track_table\.g_macro\[(\d)\]\.u_sram\.u_macro")
+middle = (core.xMin() + core.xMax()) // 2
+width = track[0].getMaster().getWidth()
+logic = um(30.0)
+spots = [middle - logic // 2 - 2 * width - gap, middle - logic // 2 - width,
+         middle + logic // 2, middle + logic // 2 + width + gap]
+for macro, spot, orient in zip(track, spots, ("MY", "MY", "R0", "R0")):
+    place(macro, spot, core.yMin(), orient)
+
+# no standard cells under or between the tiles: drop the rows there
+band = row_y - um(settings["tile_halo"])
+removed = 0
+for row in list(block.getRows()):
+    if row.getBBox().yMax() > band:
+        odb.dbRow_destroy(row)
+        removed += 1
+print(f"top_macros: {removed} rows removed under the tile row")
+
+design.writeDb(database_path)

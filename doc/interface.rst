@@ -470,6 +470,10 @@ lane l.
 A word pair on the load bus at cycle T is used by groups on ``clu_in`` from
 cycle T+4 on.
 
+A load can stop after any pair when its sector turns out to be lost. The set
+is then used by no pass until its next load, which begins with the
+configuration pairs and so sets the valid bit of every track again.
+
 Cluster stream and sums
 ~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -174,15 +174,20 @@ Top units
 Unpacker
 ~~~~~~~~
 
-Each lane parser is in one of four states: SYNC (after a reset, discarding
-words up to a start word), HEADER, DATA (payload words remaining) and DONE
-(waiting for the other lanes). A SECTOR header waits at the head of its FIFO
+Each lane parser is in one of five states: SYNC (after a reset, discarding
+words up to a start word), HEADER, DATA (payload words remaining), DISCARD
+(after a header of the wrong type, up to the next start word) and DONE (waiting
+for the other lanes). Lane 0 may take a CONFIG packet while it waits in DONE,
+but no SECTOR header. A SECTOR header waits at the head of its FIFO
 until the lane's buffer (track lanes) or slot (cluster lanes) is free. Lane 0
 binds the committed configuration to the buffer when it takes the header.
 Each track bank takes one word a cycle, alternating between its two lanes when
 both have one. A cluster lane writes its column when the table grants the
-port. When all eight parsers are in DONE, the sector is accepted or lost, the
-local count advances on acceptance, and the parsers return to HEADER.
+port. Once the four track lanes are in DONE with whole packets that agree, the
+unpacker reports the sector for loading (``sector_load``). When all eight
+parsers are in DONE, the sector is accepted (``sector_accept``) or lost
+(``sector_drop`` if it was reported for loading), the local count advances on
+acceptance, and the parsers return to HEADER.
 
 Scheduling
 ~~~~~~~~~~
@@ -234,3 +239,37 @@ cycles after that group reached it, eight pairs a tile from tile 0 up, for the
 tiles that hold tracks, and packs each pair into a link word. Requests run
 through a link FIFO with credit, so that ``link_ready`` can stop the readout
 at any cycle.
+
+Latency
+~~~~~~~
+
+The latency limit is 200 core cycles from a sector's last input word (cycle A,
+the ``rx_clk`` edge that takes it) to its last link word, with ``link_ready``
+high. For a full sector with the array free it is made up as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycle
+   * - FIFO write, two-stage pointer synchronizer, parse and table write
+     - A + 6
+   * - track packets whole, load begins (L)
+     - A + 6 or earlier
+   * - four configuration pairs and 48 track pairs, two load bus stages,
+       pass 1 begins (S = L + 52, the formula above with t = 8)
+     - A + 58
+   * - pass 2 begins (S + 32), last pass-2 group on tile 0 (E = S + 63)
+     - A + 121
+   * - first result read reaches the tiles (E + 4), first link word (E + 8)
+     - A + 129
+   * - last of 64 link words (E + 71)
+     - A + 192
+
+The bench measures the worst case over every sector of every run
+(``FIGURE latency_cycles``). The full input rate gives 192 cycles, full sectors
+followed by short ones at the 100 ns cadence give 192, and short sectors alone
+give 63 to 190. In the run with back-pressure, the cycles in which
+``link_ready`` withheld an offered word are not counted, because the limit
+assumes a ready receiver. The reserve against the limit is eight cycles, so a
+stage added anywhere on this path must be entered here.

@@ -1,0 +1,81 @@
+Runs
+====
+
+Each row is a run that decided something. Timing is at SS (0.63 V, 100 C)
+with 5% OCV and 30 ps setup uncertainty, ideal clocks, from placement
+parasitics estimated by the placer. Cells count standard cells after the stage
+named, taps and fill included; area is standard-cell area. Overflow and DRC
+counts wait for routing. Commits name the tree that the run used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+     - record
+   * - tile-p1
+     - tile
+     - detailed placement
+     - -47.9
+     - -9,127
+     - +10.2
+     - not routed
+     - not routed
+     - 76,911
+     - 9,674
+     - :doc:`tile_placement`
+   * - tile-p2
+     - tile
+     - detailed placement
+     - -33.7
+     - -531
+     - +10.9
+     - not routed
+     - not routed
+     - 75,088
+     - 9,606
+     - :doc:`tile_placement`
+   * - tile-p3
+     - tile
+     - detailed placement
+     - -147.1
+     - -13,162
+     - +10.5
+     - not routed
+     - not routed
+     - 76,647
+     - 9,751
+     - :doc:`tile_placement`
+   * - top-p2
+     - top
+     - detailed placement
+     - -28.6
+     - -56
+     - +12.2
+     - not routed
+     - not routed
+     - 47,435
+     - 8,014
+     - :doc:`top_placement`
+   * - bench-1
+     - top
+     - RTL bench
+     - ---
+     - ---
+     - ---
+     - ---
+     - ---
+     - ---
+     - ---
+     - :doc:`bench_latency`
+
+First synthesis and the column count are recorded in :doc:`first_synthesis`,
+and the project's own checks on bad inputs in :doc:`own_checks`.

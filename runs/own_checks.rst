@@ -1,0 +1,38 @@
+Own checks on bad inputs
+========================
+
+Each check that the project writes was run once on an input made to fail it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - result
+   * - ``scripts/check_floorplan.py``
+     - placed tile with ``clu_in_valid`` moved to the north edge
+     - exit 1, "port clu_in_valid is on the north edge, expected west"
+   * - ``scripts/check_floorplan.py``
+     - placed tile with one scan input disconnected
+     - exit 1, "scan flop best_group\[0\]_reg has no scan input", 1,304 scan
+       flops on no chain
+   * - ``tb/tcl_tb.sv``
+     - a stand-in of ``tcl_top`` that replays the expected links, with a word
+       corrupted, a must sector skipped, data changed while ``link_ready`` was
+       low, and no link word for 3,000 cycles
+     - BENCH FAIL in each, naming the sector, word, expected and received
+       words; a skipped may sector passed, as it should
+   * - ``tests/test_model.py``
+     - copies of the model with one rule broken each (tie to the higher
+       index, phi without the wrap, rounded refined time, buffer by sector
+       number, a wrong header kind ending its packet at once, and eight more)
+     - at least one test failed for every break but one, binding the
+       configuration at acceptance, which gives the same links as binding at
+       the lane-0 header because lane 0 holds its later words until the
+       sector is decided
+   * - receive FIFO overflow assertion
+     - a unit bench that writes DEPTH + 1 words
+     - the assertion fired
+
+The stand-in, the broken model copies and the unit benches were scratch files
+and are not kept.

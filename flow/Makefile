@@ -53,11 +53,13 @@ $(TILE)/grid.hash: FORCE $(TILE)/floorplan.odb grid_tile.tcl $(FLOW_COMMON) $(TI
 $(TILE)/grid.odb: $(TILE)/grid.hash
 	$(call run,tcl_tile,grid,$(openroad) flow/grid_tile.tcl)
 
-$(TILE)/global_place.hash: FORCE $(TILE)/grid.odb global_place.tcl scan_stitch.py $(FLOW_COMMON) $(TILE_SETTINGS) $(TILE_SDC)
+$(TILE)/global_place.hash: FORCE $(TILE)/grid.odb global_place.tcl scan_stitch.py gate.tcl $(FLOW_COMMON) $(TILE_SETTINGS) $(TILE_SDC)
 	$(hash)
 $(TILE)/global_place.odb: $(TILE)/global_place.hash
 	$(call run,tcl_tile,global_place,$(openroad) flow/global_place.tcl)
 	$(call run,tcl_tile,scan_stitch,$(python) flow/scan_stitch.py build/tcl_tile/global_place.odb tcl_tile)
+	$(call run,tcl_tile,gate,$(openroad) flow/gate.tcl)
+	@! grep -E 'WARNING STA-[0-9]+\].* not found' $(TILE)/logs/gate.log
 
 $(TILE)/repair.hash: FORCE $(TILE)/global_place.odb repair.tcl $(FLOW_COMMON) $(TILE_SETTINGS) $(TILE_SDC)
 	$(hash)
@@ -122,11 +124,13 @@ $(TOP)/grid.hash: FORCE $(TOP)/floorplan.odb grid_top.tcl $(FLOW_COMMON) $(TOP_S
 $(TOP)/grid.odb: $(TOP)/grid.hash
 	$(call run,tcl_top,grid,$(openroad) flow/grid_top.tcl)
 
-$(TOP)/global_place.hash: FORCE $(TOP)/grid.odb global_place.tcl scan_stitch.py $(FLOW_COMMON) $(TOP_SETTINGS) $(TOP_SDC)
+$(TOP)/global_place.hash: FORCE $(TOP)/grid.odb global_place.tcl scan_stitch.py gate.tcl $(FLOW_COMMON) $(TOP_SETTINGS) $(TOP_SDC)
 	$(hash)
 $(TOP)/global_place.odb: $(TOP)/global_place.hash
 	$(call run,tcl_top,global_place,$(openroad) flow/global_place.tcl)
 	$(call run,tcl_top,scan_stitch,$(python) flow/scan_stitch.py build/tcl_top/global_place.odb tcl_top)
+	$(call run,tcl_top,gate,$(openroad) flow/gate.tcl)
+	@! grep -E 'WARNING STA-[0-9]+\].* not found' $(TOP)/logs/gate.log
 
 $(TOP)/repair.hash: FORCE $(TOP)/global_place.odb repair.tcl $(FLOW_COMMON) $(TOP_SETTINGS) $(TOP_SDC)
 	$(hash)

@@ -7,6 +7,7 @@ optimize_mirroring
 check_placement -verbose
 
 # every cell and macro on the grid
+global_connect
 check_power_grid -net VDD
 check_power_grid -net VSS
 

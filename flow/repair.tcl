@@ -12,4 +12,7 @@ repair_design
 repair_timing -setup -skip_last_gasp
 report_design_area
 
+# timing-driven placement and repair add buffers with no supply
+global_connect
+
 write_db $out/repair.odb

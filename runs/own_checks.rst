@@ -30,6 +30,15 @@ Each check that the project writes was run once on an input made to fail it.
        configuration at acceptance, which gives the same links as binding at
        the lane-0 header because lane 0 holds its later words until the
        sector is decided
+   * - ``flow/gate.tcl`` after global placement
+     - the tile's global placement before the flow ran ``global_connect``
+       after placement: the placer's timing buffers had no supply
+     - exit 1, "25308 supply pins are unconnected"; the flow now connects
+       them after each placement stage
+   * - the flow's check for constraints that match nothing
+     - an SDC line naming a port that does not exist
+     - ``[WARNING STA-0366] port 'nosuchport' not found``, which the make
+       step turns into a failure
    * - receive FIFO overflow assertion
      - a unit bench that writes DEPTH + 1 words
      - the assertion fired

@@ -37,8 +37,9 @@ Each check that the project writes was run once on an input made to fail it.
        them after each placement stage
    * - the flow's check for constraints that match nothing
      - an SDC line naming a port that does not exist
-     - ``[WARNING STA-0366] port 'nosuchport' not found``, which the make
-       step turns into a failure
+     - ``[WARNING STA-0366] port 'nosuchport' not found`` in an OpenROAD
+       session; the make step that fails on that line was not itself run on
+       a bad SDC
    * - receive FIFO overflow assertion
      - a unit bench that writes DEPTH + 1 words
      - the assertion fired

@@ -317,7 +317,11 @@ def build_phi_wrap(rng, stimulus):
         cases += [(window, [(0, 2048)]), (window, [(2048, 0)])]
     while len(cases) < 199:
         window = rng.choice((0, 1, 2, 3, 4, 5, 8))
-        cases.append((window, wrap_pairs(rng, window)))
+        pairs = wrap_pairs(rng, window)
+        # every fifth sector is full, so that the edge pairs reach every tile and slice
+        while len(cases) % 5 == 4 and len(pairs) < model.MAX_RECORDS:
+            pairs += wrap_pairs(rng, window)
+        cases.append((window, pairs[:model.MAX_RECORDS]))
 
     number = rng.randrange(65536)
     window_now = None

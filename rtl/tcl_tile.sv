@@ -47,6 +47,10 @@ module tcl_tile
 );
 
   // through registers
+  // keep stops synthesis from merging these with the compare copies below,
+  // which have the same inputs. the clu_out registers then drive only the
+  // east pins and can be placed at the edge.
+  (* keep *)
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       clu_out_valid <= 1'b0;
@@ -57,6 +61,7 @@ module tcl_tile
     end
   end
 
+  (* keep *)
   always_ff @(posedge core_clk) begin
     clu_out_pass <= clu_in_pass;
     clu_out_set <= clu_in_set;
@@ -64,6 +69,79 @@ module tcl_tile
     clu_out_column_valid <= clu_in_column_valid;
     clu_out_data <= clu_in_data;
     hit_out_data <= hit_in_data;
+  end
+
+  // compare copy of the stream, cycle T+1
+  logic                               stream_valid;
+  logic                               stream_clk;
+  logic                               stream_pass;
+  logic                               stream_set;
+  logic [GROUP_BITS-1:0]              stream_group;
+  logic [COLUMNS-1:0]                 stream_column_valid;
+  logic [COLUMNS-1:0][TIME_BITS-1:0]  stream_time;
+  logic [COLUMNS-1:0][ANGLE_BITS-1:0] stream_phi;
+  logic [COLUMNS-1:0][ANGLE_BITS-1:0] stream_eta;
+
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      stream_valid <= 1'b0;
+    end else begin
+      stream_valid <= clu_in_valid;
+    end
+  end
+
+  tcl_clock_gate u_stream_gate (
+    .clk       (core_clk),
+    .enable    (clu_in_valid),
+    .scan_en   (scan_en),
+    .gated_clk (stream_clk)
+  );
+
+  (* keep *)
+  always_ff @(posedge stream_clk) begin
+    stream_pass <= clu_in_pass;
+    stream_set <= clu_in_set;
+    stream_group <= clu_in_group;
+    stream_column_valid <= clu_in_column_valid;
+    for (int column = 0; column < COLUMNS; column++) begin
+      stream_time[column] <= clu_in_data[RECORD_BITS*column+32 +: TIME_BITS];
+      stream_phi[column] <= clu_in_data[RECORD_BITS*column+20 +: ANGLE_BITS];
+      stream_eta[column] <= clu_in_data[RECORD_BITS*column+8 +: ANGLE_BITS];
+    end
+  end
+
+  // set select, three registers per slice
+  // keep holds the copies apart, so that each drives only a share of the set
+  // multiplexers of its own slice
+  logic [TILE_TRACKS-1:0][2:0] slice_set;
+
+  for (genvar track = 0; track < TILE_TRACKS; track++) begin : g_set
+    for (genvar copy = 0; copy < 3; copy++) begin : g_copy
+      (* keep *)
+      always_ff @(posedge stream_clk) begin
+        slice_set[track][copy] <= clu_in_set;
+      end
+    end
+  end
+
+  // group control, cycles T+1 to T+3
+  logic compare_sum;
+  logic compare_near;
+  logic candidate_valid;
+  logic best_valid;
+
+  assign compare_sum = stream_valid & !stream_pass;
+  assign compare_near = stream_valid & stream_pass;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      candidate_valid <= 1'b0;
+      best_valid <= 1'b0;
+    end else begin
+      candidate_valid <= compare_near;
+      best_valid <= candidate_valid;
+    end
   end
 
   // load port
@@ -102,51 +180,14 @@ module tcl_tile
     .phi_window    (phi_window)
   );
 
-  // cluster fields
-  logic [COLUMNS-1:0][TIME_BITS-1:0]  cluster_time;
-  logic [COLUMNS-1:0][ANGLE_BITS-1:0] cluster_phi;
-  logic [COLUMNS-1:0][ANGLE_BITS-1:0] cluster_eta;
-  logic [COLUMNS-1:0][TIME_BITS-1:0]  forward_time;
-
-  for (genvar column = 0; column < COLUMNS; column++) begin : g_field
-    assign cluster_time[column] = clu_in_data[RECORD_BITS*column+32 +: TIME_BITS];
-    assign cluster_phi[column] = clu_in_data[RECORD_BITS*column+20 +: ANGLE_BITS];
-    assign cluster_eta[column] = clu_in_data[RECORD_BITS*column+8 +: ANGLE_BITS];
-    assign forward_time[column] = clu_out_data[RECORD_BITS*column+32 +: TIME_BITS];
-  end
-
-  // group control, cycles T+1 to T+3
-  // kept apart from clu_out, whose registers drive the east pins
-  logic       distance_enable;
-  logic [1:0] sum_select;
-  logic       candidate_enable;
-  logic       candidate_valid;
-  logic       best_valid;
-
-  assign distance_enable = clu_in_valid & clu_in_pass;
-
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      sum_select <= 2'b00;
-      candidate_enable <= 1'b0;
-      candidate_valid <= 1'b0;
-      best_valid <= 1'b0;
-    end else begin
-      sum_select[0] <= clu_in_valid & !clu_in_pass & !clu_in_set;
-      sum_select[1] <= clu_in_valid & !clu_in_pass & clu_in_set;
-      candidate_enable <= distance_enable;
-      candidate_valid <= candidate_enable;
-      best_valid <= candidate_valid;
-    end
-  end
-
-  // a set is loaded only while no group can read it
+  // a set is written only while no group reads it. a group reads the track
+  // registers one and two cycles after it is on clu_in.
   always_ff @(posedge core_clk) begin
     if (core_rst_n) begin
       for (int set = 0; set < 2; set++) begin
         if (|track_write[set]) begin
           assert (!(clu_in_valid && clu_in_set == 1'(set)));
-          assert (!sum_select[set]);
+          assert (!(stream_valid && stream_set == 1'(set)));
         end
       end
     end
@@ -164,15 +205,15 @@ module tcl_tile
 
   tcl_clock_gate u_candidate_gate (
     .clk       (core_clk),
-    .enable    (candidate_enable),
+    .enable    (compare_near),
     .scan_en   (scan_en),
     .gated_clk (candidate_clk)
   );
 
   always_ff @(posedge candidate_clk) begin
-    candidate_set <= clu_out_set;
-    candidate_group <= clu_out_group;
-    candidate_time <= forward_time;
+    candidate_set <= stream_set;
+    candidate_group <= stream_group;
+    candidate_time <= stream_time;
   end
 
   tcl_clock_gate u_best_gate (
@@ -189,56 +230,52 @@ module tcl_tile
   end
 
   // track slices
-  logic [WINDOW_BITS-1:0]                          compare_eta_window;
-  logic [WINDOW_BITS-1:0]                          compare_phi_window;
   logic [TILE_TRACKS-1:0][COLUMNS-1:0][WEIGHT_BITS-1:0]  slice_weight;
   logic [TILE_TRACKS-1:0][COLUMNS-1:0][PRODUCT_BITS-1:0] slice_product;
   logic [TILE_TRACKS-1:0][1:0]                           result_matched;
   logic [TILE_TRACKS-1:0][1:0][CLUSTER_INDEX_BITS-1:0]   result_cluster;
   logic [TILE_TRACKS-1:0][1:0][TIME_BITS-1:0]            result_time;
 
-  assign compare_eta_window = eta_window[clu_in_set];
-  assign compare_phi_window = phi_window[clu_in_set];
-
   for (genvar track = 0; track < TILE_TRACKS; track++) begin : g_slice
     tcl_tile_slice u_slice (
-      .clk              (core_clk),
-      .scan_en          (scan_en),
-      .load_write       ({track_write[1][track], track_write[0][track]}),
-      .load_time        (track_time[track]),
-      .load_phi         (track_phi[track]),
-      .load_eta         (track_eta[track]),
-      .load_window      (track_window[track]),
-      .load_weight      (track_weight[track]),
-      .load_product     (track_product[track]),
-      .track_valid      ({track_valid[1][track], track_valid[0][track]}),
-      .compare_set      (clu_in_set),
-      .distance_enable  (distance_enable),
-      .column_valid     (clu_in_column_valid),
-      .cluster_time     (cluster_time),
-      .cluster_phi      (cluster_phi),
-      .cluster_eta      (cluster_eta),
-      .eta_window       (compare_eta_window),
-      .phi_window       (compare_phi_window),
-      .sum_select       (sum_select),
-      .sum_weight       (slice_weight[track]),
-      .sum_product      (slice_product[track]),
-      .candidate_enable (candidate_enable),
-      .best_enable      (candidate_valid),
-      .update_valid     (best_valid),
-      .update_set       (best_set),
-      .update_clear     (best_group == '0),
-      .update_group     (best_group),
-      .update_time      (best_time),
-      .result_matched   (result_matched[track]),
-      .result_cluster   (result_cluster[track]),
-      .result_time      (result_time[track])
+      .clk            (core_clk),
+      .scan_en        (scan_en),
+      .load_write     ({track_write[1][track], track_write[0][track]}),
+      .load_time      (track_time[track]),
+      .load_phi       (track_phi[track]),
+      .load_eta       (track_eta[track]),
+      .load_window    (track_window[track]),
+      .load_weight    (track_weight[track]),
+      .load_product   (track_product[track]),
+      .track_valid    ({track_valid[1][track], track_valid[0][track]}),
+      .eta_window     (eta_window),
+      .phi_window     (phi_window),
+      .compare_set    (slice_set[track]),
+      .compare_sum    (compare_sum),
+      .compare_near   (compare_near),
+      .column_valid   (stream_column_valid),
+      .cluster_time   (stream_time),
+      .cluster_phi    (stream_phi),
+      .cluster_eta    (stream_eta),
+      .sum_weight     (slice_weight[track]),
+      .sum_product    (slice_product[track]),
+      .nearest_enable (candidate_valid),
+      .update_valid   (best_valid),
+      .update_set     (best_set),
+      .update_clear   (best_group == '0),
+      .update_group   (best_group),
+      .update_time    (best_time),
+      .result_matched (result_matched[track]),
+      .result_cluster (result_cluster[track]),
+      .result_time    (result_time[track])
     );
   end
 
   // column sums and chain
-  logic [COLUMNS-1:0][SUM_WEIGHT_BITS-1:0] local_weight;
-  logic [COLUMNS-1:0][SUM_TIME_BITS-1:0]   local_time;
+  logic [COLUMNS-1:0][SUM_WEIGHT_BITS-1:0] local_weight_sum;
+  logic [COLUMNS-1:0][SUM_WEIGHT_BITS-1:0] local_weight_carry;
+  logic [COLUMNS-1:0][SUM_TIME_BITS-1:0]   local_time_sum;
+  logic [COLUMNS-1:0][SUM_TIME_BITS-1:0]   local_time_carry;
 
   for (genvar column = 0; column < COLUMNS; column++) begin : g_column
     logic [TILE_TRACKS-1:0][WEIGHT_BITS-1:0]  column_weight;
@@ -254,19 +291,23 @@ module tcl_tile
       .rst_n        (core_rst_n),
       .weight       (column_weight),
       .product      (column_product),
-      .local_weight (local_weight[column]),
-      .local_time   (local_time[column])
+      .weight_sum   (local_weight_sum[column]),
+      .weight_carry (local_weight_carry[column]),
+      .time_sum     (local_time_sum[column]),
+      .time_carry   (local_time_carry[column])
     );
   end
 
   tcl_tile_chain u_chain (
-    .clk            (core_clk),
-    .local_weight   (local_weight),
-    .local_time     (local_time),
-    .sum_in_weight  (sum_in_weight),
-    .sum_in_time    (sum_in_time),
-    .sum_out_weight (sum_out_weight),
-    .sum_out_time   (sum_out_time)
+    .clk                (core_clk),
+    .local_weight_sum   (local_weight_sum),
+    .local_weight_carry (local_weight_carry),
+    .local_time_sum     (local_time_sum),
+    .local_time_carry   (local_time_carry),
+    .sum_in_weight      (sum_in_weight),
+    .sum_in_time        (sum_in_time),
+    .sum_out_weight     (sum_out_weight),
+    .sum_out_time       (sum_out_time)
   );
 
   // result readout

@@ -13,25 +13,24 @@ module tcl_tile_slice
   input  logic [WEIGHT_BITS-1:0]                load_weight,
   input  logic [PRODUCT_BITS-1:0]               load_product,
   input  logic [1:0]                            track_valid,
+  input  logic [1:0][WINDOW_BITS-1:0]           eta_window,
+  input  logic [1:0][WINDOW_BITS-1:0]           phi_window,
 
   // compare
-  input  logic                                  compare_set,
-  input  logic                                  distance_enable,
+  input  logic [2:0]                            compare_set,
+  input  logic                                  compare_sum,
+  input  logic                                  compare_near,
   input  logic [COLUMNS-1:0]                    column_valid,
   input  logic [COLUMNS-1:0][TIME_BITS-1:0]     cluster_time,
   input  logic [COLUMNS-1:0][ANGLE_BITS-1:0]    cluster_phi,
   input  logic [COLUMNS-1:0][ANGLE_BITS-1:0]    cluster_eta,
-  input  logic [WINDOW_BITS-1:0]                eta_window,
-  input  logic [WINDOW_BITS-1:0]                phi_window,
 
   // pass 1
-  input  logic [1:0]                            sum_select,
   output logic [COLUMNS-1:0][WEIGHT_BITS-1:0]   sum_weight,
   output logic [COLUMNS-1:0][PRODUCT_BITS-1:0]  sum_product,
 
   // pass 2
-  input  logic                                  candidate_enable,
-  input  logic                                  best_enable,
+  input  logic                                  nearest_enable,
   input  logic                                  update_valid,
   input  logic                                  update_set,
   input  logic                                  update_clear,
@@ -85,62 +84,67 @@ module tcl_tile_slice
     assign stored_product[set] = track_product;
   end
 
-  // window tests, cycle T
+  // window tests, cycle T+1
   logic [COLUMNS-1:0]                  compatible;
+  logic [COLUMNS-1:0]                  qualified;
   logic [COLUMNS-1:0][WINDOW_BITS-1:0] offset_next;
   logic [COLUMNS-1:0]                  negative_next;
 
+  // copy 0 selects the track time, copy 1 phi and eta, and copy 2 the
+  // windows, which are needed later in the cycle, and the masks
   for (genvar column = 0; column < COLUMNS; column++) begin : g_test
     tcl_tile_pair_test u_test (
       .cluster_time  (cluster_time[column]),
       .cluster_phi   (cluster_phi[column]),
       .cluster_eta   (cluster_eta[column]),
-      .track_time    (stored_time[compare_set]),
-      .track_phi     (stored_phi[compare_set]),
-      .track_eta     (stored_eta[compare_set]),
-      .time_window   (stored_window[compare_set]),
-      .phi_window    (phi_window),
-      .eta_window    (eta_window),
+      .track_time    (stored_time[compare_set[0]]),
+      .track_phi     (stored_phi[compare_set[1]]),
+      .track_eta     (stored_eta[compare_set[1]]),
+      .time_window   (stored_window[compare_set[2]]),
+      .phi_window    (phi_window[compare_set[2]]),
+      .eta_window    (eta_window[compare_set[2]]),
       .compatible    (compatible[column]),
       .time_offset   (offset_next[column]),
       .time_negative (negative_next[column])
     );
   end
 
-  logic [COLUMNS-1:0]                  hit;
-  logic [COLUMNS-1:0][WINDOW_BITS-1:0] offset;
-  logic [COLUMNS-1:0]                  negative;
-  logic                                distance_clk;
+  assign qualified = compatible & column_valid & {COLUMNS{track_valid[compare_set[2]]}};
+
+  // pass-1 masks, one per set
+  logic [1:0][COLUMNS-1:0] sum_mask;
 
   always_ff @(posedge clk) begin
-    hit <= compatible & column_valid & {COLUMNS{track_valid[compare_set]}};
+    sum_mask[0] <= qualified & {COLUMNS{compare_sum & !compare_set[2]}};
+    sum_mask[1] <= qualified & {COLUMNS{compare_sum & compare_set[2]}};
   end
 
-  tcl_clock_gate u_distance_gate (
+  // pass-2 distances
+  logic [COLUMNS-1:0]                  found;
+  logic [COLUMNS-1:0][WINDOW_BITS-1:0] offset;
+  logic [COLUMNS-1:0]                  negative;
+  logic                                near_clk;
+
+  tcl_clock_gate u_near_gate (
     .clk       (clk),
-    .enable    (distance_enable),
+    .enable    (compare_near),
     .scan_en   (scan_en),
-    .gated_clk (distance_clk)
+    .gated_clk (near_clk)
   );
 
-  always_ff @(posedge distance_clk) begin
+  always_ff @(posedge near_clk) begin
+    found <= qualified;
     offset <= offset_next;
     negative <= negative_next;
   end
 
-  // pass-1 terms, cycle T+1
-  logic [WEIGHT_BITS-1:0]  selected_weight;
-  logic [PRODUCT_BITS-1:0] selected_product;
-
-  assign selected_weight = (stored_weight[0] & {WEIGHT_BITS{sum_select[0]}}) | (stored_weight[1] & {WEIGHT_BITS{sum_select[1]}});
-  assign selected_product = (stored_product[0] & {PRODUCT_BITS{sum_select[0]}}) | (stored_product[1] & {PRODUCT_BITS{sum_select[1]}});
-
+  // pass-1 terms, cycle T+2
   for (genvar column = 0; column < COLUMNS; column++) begin : g_term
-    assign sum_weight[column] = selected_weight & {WEIGHT_BITS{hit[column]}};
-    assign sum_product[column] = selected_product & {PRODUCT_BITS{hit[column]}};
+    assign sum_weight[column] = (stored_weight[0] & {WEIGHT_BITS{sum_mask[0][column]}}) | (stored_weight[1] & {WEIGHT_BITS{sum_mask[1][column]}});
+    assign sum_product[column] = (stored_product[0] & {PRODUCT_BITS{sum_mask[0][column]}}) | (stored_product[1] & {PRODUCT_BITS{sum_mask[1][column]}});
   end
 
-  // nearest of each column pair, cycle T+1
+  // nearest column, cycle T+2
   logic [COLUMNS-1:0][WINDOW_BITS-1:0] distance;
 
   for (genvar column = 0; column < COLUMNS; column++) begin : g_distance
@@ -151,51 +155,32 @@ module tcl_tile_slice
   logic [1:0]                  pair_upper;
   logic [1:0][WINDOW_BITS-1:0] pair_distance;
 
+  // a tie keeps the lower column
   for (genvar pair = 0; pair < 2; pair++) begin : g_pair
-    assign pair_found[pair] = hit[2*pair] | hit[2*pair+1];
-    assign pair_upper[pair] = hit[2*pair+1] & (!hit[2*pair] | (distance[2*pair+1] < distance[2*pair]));
+    assign pair_found[pair] = found[2*pair] | found[2*pair+1];
+    assign pair_upper[pair] = found[2*pair+1] & (!found[2*pair] | (distance[2*pair+1] < distance[2*pair]));
     assign pair_distance[pair] = pair_upper[pair] ? distance[2*pair+1] : distance[2*pair];
   end
 
-  logic [1:0]                  candidate_found;
-  logic [1:0]                  candidate_upper;
-  logic [1:0][WINDOW_BITS-1:0] candidate_distance;
-  logic                        candidate_clk;
-
-  tcl_clock_gate u_candidate_gate (
-    .clk       (clk),
-    .enable    (candidate_enable),
-    .scan_en   (scan_en),
-    .gated_clk (candidate_clk)
-  );
-
-  always_ff @(posedge candidate_clk) begin
-    candidate_found <= pair_found;
-    candidate_upper <= pair_upper;
-    candidate_distance <= pair_distance;
-  end
-
-  // nearest column, cycle T+2
   logic                   take_high;
   logic                   best_found;
   logic [1:0]             best_column;
   logic [WINDOW_BITS-1:0] best_distance;
   logic                   best_clk;
 
-  // a tie keeps the lower column
-  assign take_high = candidate_found[1] & (!candidate_found[0] | (candidate_distance[1] < candidate_distance[0]));
+  assign take_high = pair_found[1] & (!pair_found[0] | (pair_distance[1] < pair_distance[0]));
 
   tcl_clock_gate u_best_gate (
     .clk       (clk),
-    .enable    (best_enable),
+    .enable    (nearest_enable),
     .scan_en   (scan_en),
     .gated_clk (best_clk)
   );
 
   always_ff @(posedge best_clk) begin
-    best_found <= |candidate_found;
-    best_column <= {take_high, candidate_upper[take_high]};
-    best_distance <= candidate_distance[take_high];
+    best_found <= |pair_found;
+    best_column <= {take_high, pair_upper[take_high]};
+    best_distance <= pair_distance[take_high];
   end
 
   // running best, cycle T+3

@@ -112,17 +112,30 @@ passes.
      - pass 1
      - pass 2
    * - T
-     - compare: 64 window tests from ``clu_in``
-     - compare: 64 window tests and abs(dt)
+     - the stream is registered twice: for ``clu_out`` at the east edge, and
+       for the compare, with the set select registered three times per slice
+       (track time, angles, windows and masks)
+     - as pass 1
    * - T+1
-     - carry-save sums of W and S per column
-     - smallest abs(dt) of the four columns per track
+     - compare: 64 window tests, registered as one mask per set
+     - compare: 64 window tests and abs(dt)
    * - T+2
-     - carry-propagate
-     - update of the running best per track
+     - weights and products selected by the masks, carry-save reduction of
+       the 16 terms to two vectors per column
+     - nearest of the four columns per track
    * - T+3
-     - chain add with ``sum_in``, registered to ``sum_out`` at T+4
-     - result readable by ``res_read`` from T+4
+     - chain stage: ``sum_in`` plus the carry-save pair through a 3:2
+       compressor row and the 28-bit and 12-bit adders, registered to
+       ``sum_out`` at T+4
+     - update of the running best, readable by ``res_read`` from T+4
+
+Of the west ports only ``sum_in`` feeds logic ahead of a register, through
+the chain stage, and ``clu_in_valid`` drives the enable of the compare copy's
+clock gate. The south ports (``load_*``, ``res_*``) pass through the unpack
+stage and the result multiplexer, which their 400 ps budget allows. No output
+register feeds anything but its port. The set select was first taken straight
+from ``clu_in_set`` and fanned out to about 1,600 multiplexers, which cost
+147 ps after placement (``runs/tile_placement.rst``).
 
 Word pairs on the load bus take two cycles to the register set: the first
 unpacks the records, the second looks up the class window and weight and forms

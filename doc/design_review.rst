@@ -1,12 +1,12 @@
 Design review
 =============
 
-The plan was reviewed once before design work, by reviewers who had no part in
-it and read only the requirements and the plan. Each finding below names its
-failing case, the change made, and the bench run or flow run that covers it.
-Runs are the testbench runs of ``tb/tcl_tb.sv`` (``+test=NAME``) unless named
-otherwise. Findings R1 to R10 come from that review. Findings D1 to D5 were
-found while the specification was written and are handled the same way.
+The plan was reviewed once before design work, against the requirements
+alone. Each finding below names its failing case, the change made, and the
+bench run or flow run that covers it. Runs are the testbench runs of
+``tb/tcl_tb.sv`` (``+test=NAME``) unless named otherwise. Findings R1 to R10
+come from that review. Findings D1 to D5 were found while the specification
+was written, and D6 by the bench, and they are handled the same way.
 
 .. list-table::
    :header-rows: 1
@@ -123,3 +123,15 @@ found while the specification was written and are handled the same way.
      - Every stage on the path is counted in the specification's latency
        table.
      - ``workload``; ``FIGURE latency_cycles``.
+   * - D6
+     - serious
+     - Full sectors at the 100 ns cadence: the refined-time writebacks of one
+       sector hold the cluster-table write ports for their 32-cycle burst
+       while the next sector's cluster words arrive, so every second sector
+       is accepted 18 to 25 cycles late, its load starts late, and its last
+       link leaves 210 to 219 cycles after its last word.
+     - The load starts when the four track packets are whole and agree, and
+       pass 1 waits for acceptance. Lane 0 takes CONFIG packets while it
+       waits at the sector barrier.
+     - ``random``, ``short_after_full``, ``config_after_short``;
+       ``runs/bench_latency.rst``.

@@ -253,6 +253,21 @@ tiles that hold tracks, and packs each pair into a link word. Requests run
 through a link FIFO with credit, so that ``link_ready`` can stop the readout
 at any cycle.
 
+Receive FIFO depths
+~~~~~~~~~~~~~~~~~~~
+
+A lane delivers at most one word every 2.56 core cycles, and a word becomes
+visible to the core side two to three core cycles after it is written (two
+synchronizer stages and the pointer compare). A track bank takes one word a
+cycle and alternates between its two lanes, so a track lane is drained at
+least every second cycle and holds at most three words; eight entries leave
+room for lane 0 while it takes a CONFIG packet at the sector barrier. A
+cluster lane can lose its write port for a whole writeback burst: 32 entries
+that each become due four cycles after they arrive, so the port can be taken
+for up to 36 cycles, in which 14 words arrive, plus two in the synchronizer,
+which is the 16 entries provided. Every FIFO asserts that no word arrives
+while it is full, and no bench run has fired it.
+
 Latency
 ~~~~~~~
 
@@ -286,3 +301,39 @@ give 63 to 190. In the run with back-pressure, the cycles in which
 ``link_ready`` withheld an offered word are not counted, because the limit
 assumes a ready receiver. The reserve against the limit is eight cycles, so a
 stage added anywhere on this path must be entered here.
+
+Floorplan
+---------
+
+The tile outline follows from its first synthesis at 52% utilization and
+1.5 tall to 1 wide: 8,350 um2 of cells after the scan swap need a core of
+16,060 um2, so the die is 105.6 um wide and 157.4 um tall, against the
+planned 75 um by 112 um. The stream, sum and through-bus ports sit on the west
+and east edges at identical offsets on M4 and M6, so that each faces its
+neighbour across the channel, and the load, result, scan, clock and reset
+ports sit on the south edge on M3 and M5. Tile signals use M2 to M6.
+
+The top die is 922.5 um by 213.6 um. The eight tiles stand in one row along
+the north edge, tile 0 at the west, with 7.99 um channels. A 45 um strip along
+the south holds the SRAMs and the top logic: the cluster-table macros under
+tile 0, near the stream generator, the track-table macros in the middle, and
+the dividers and the result collector in the south-east beside the chain's
+exit and the link pins on the east edge. Receive lane pins are on the south
+edge, ``hit_in_*`` on the west and ``hit_out_*`` on the east along the tile
+row. Top signals use M2 to M7, and M8 and M9 carry power only.
+
+Power grid
+----------
+
+The tile has M1 and M2 rails under every row and M5 vertical and M6
+horizontal straps on a 5.4 um pitch. M6 has about 2,460 tracks over the
+tile's height, and the west-east ports and their routes need about 620. A
+VDD and VSS pair of M6 straps blocks 12 tracks, so the 5.4 um pitch costs 14%
+of M6 and leaves about 2,100. The tile's supply pins are its M6 straps. The
+top joins them from M7, with M8 and M9 above, and feeds the grid from bumps on
+a 50 um pitch that alternate VDD and VSS. The static drop allowed at
+full-occupancy power is 2.4% (3% at 1.25 times that power), shared as 0.5% in
+the tile and 1.9% at the top, because the drops of the two levels add. Each
+SRAM counts 4 mW. Power is taken over the workload run's steady window,
+between ``full_start_ns`` and ``full_end_ns``.
+

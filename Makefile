@@ -29,7 +29,7 @@ test-function:
 	signoff run signoff/tcl_tile.toml --only lock,design,bench,mutants -j $(JOBS) --out $(CI_OUT)/tcl_tile_function
 
 test-flow:
-	$(MAKE) -C flow tile-place top-synth
+	$(MAKE) -C flow tile-place tile-views top-synth
 
 test-early: test-flow
 	signoff run signoff/tcl_tile.toml --early build/tcl_tile/global_place.odb -j $(JOBS) --out $(CI_OUT)/tcl_tile_early

@@ -1,6 +1,8 @@
 source flow/common.tcl
 open_stage $out/global_place.odb
-read_flow_constraints
+
+# the sign-off SDC as written, since the flow's own copy frees scan_en
+read_sdc constraints/$::env(DESIGN)_func.sdc
 set block [ord::get_db_block]
 set problems {}
 

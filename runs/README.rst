@@ -54,6 +54,17 @@ counts wait for routing. Commits name the tree that the run used.
      - 76,647
      - 9,751
      - :doc:`tile_placement`
+   * - tile-p4
+     - tile
+     - detailed placement
+     - +13.2
+     - 0
+     - +10.7
+     - not routed
+     - not routed
+     - 70,387
+     - 9,167
+     - :doc:`tile_placement`
    * - top-p2
      - top
      - detailed placement
@@ -64,6 +75,17 @@ counts wait for routing. Commits name the tree that the run used.
      - not routed
      - 47,435
      - 8,014
+     - :doc:`top_placement`
+   * - top-p3
+     - top
+     - detailed placement
+     - -27.8
+     - -31
+     - +15.7
+     - not routed
+     - not routed
+     - 47,445
+     - 8,013
      - :doc:`top_placement`
    * - bench-1
      - top

@@ -69,4 +69,50 @@ between them.
      - 76,647
      - 9,751
 
+tile-p4
+-------
+
+The fourth run, on commit 6686281, registers the stream twice (for
+``clu_out`` and for the compare, with the set select registered three times in
+each slice) and adds the carry-save pair in the chain stage. Before repair the
+worst slack was -21.2 ps on six endpoints, and 44 cell swaps closed it. After
+detailed placement the worst groups were:
+
+::
+
+   compare copy -> pass-2 found flag        +13.2 ps
+   load weight times time                   +19.8 ps
+   set copy -> found                        +26.4 ps
+   set copy -> pass-1 mask                  +37.6 ps
+   clu_out_data register -> pin             +67.1 ps (was -24.4)
+   sum_in -> sum_out                        +80.7 ps
+
+The synthesized tile grew from 65,413 to 69,287 cells, mostly window
+multiplexers now inside each slice, while the placed tile shrank from 76,647
+to 70,387 cells because repair no longer buffered the set select. The margin
+is thin for a run with ideal clocks; splitting the compare copy between the
+two halves of the slices is the next step if the clock tree takes it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - WNS (ps)
+     - TNS (ps)
+     - endpoints
+     - cells
+     - area (um2)
+   * - tile-p3
+     - -147.1
+     - -13,162
+     - 337
+     - 76,647
+     - 9,751
+   * - tile-p4
+     - +13.2
+     - 0
+     - 0
+     - 70,387
+     - 9,167
+
 Hold was not repaired in these runs (+10 ps at SS, the FF corner not run).

@@ -23,3 +23,10 @@ placed tile's views; the tightest was ``core_rst_n`` into tile 0 at +3.1 ps.
 This is within the 50 ps asked of placement. The views come from an unrouted
 tile with ideal clocks, so these figures are estimates until the tile is
 routed.
+
+The run top-p3 (commit 6686281 with the tile views of tile-p4) read -27.8 ps
+on the same two endpoints, with hold at +15.7 ps at SS. ``check_floorplan.py``
+passed on it: 16.6% utilization of the top's own area, 12,780 scan flip-flops
+on 24 chains (399 or 400 top flip-flops on each of chains 0 to 15 after the
+tile's 3,558 or 3,559, and 536 or 1,060 on the receive chains 16 to 23).
+

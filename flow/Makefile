@@ -20,7 +20,7 @@ run = cd $(ROOT) && DESIGN=$(1) OUT=build/$(1) STAGE=$(2) flow/stage.sh $(2) $(3
 openroad = openroad -no_splash -exit
 python = openroad -python -exit
 
-.PHONY: all tile tile-synth tile-floorplan tile-grid tile-place tile-check tile-views FORCE
+.PHONY: all tile tile-synth tile-floorplan tile-grid tile-place tile-cts tile-groute tile-check tile-views FORCE
 all: tile
 
 # tile
@@ -77,6 +77,22 @@ $(TILE)/reports/place_summary.txt: $(TILE)/report_place.hash
 	$(call run,tcl_tile,report_place,$(openroad) flow/report_timing.tcl)
 	$(call run,tcl_tile,picture,klayout -zz -r flow/picture.py -rd def_file=build/tcl_tile/place.def -rd image=build/tcl_tile/reports/place.png -rd lefs="$(CELL_LEFS)")
 	@cat $@
+
+tile-cts: $(TILE)/cts.odb
+tile-groute: $(TILE)/groute.odb
+
+$(TILE)/cts.hash: FORCE $(TILE)/place.odb cts.tcl $(FLOW_COMMON) $(TILE_SETTINGS) $(TILE_SDC)
+	$(hash)
+$(TILE)/cts.odb: $(TILE)/cts.hash
+	$(call run,tcl_tile,cts,$(openroad) flow/cts.tcl)
+	@cat $(TILE)/reports/cts_summary.txt
+
+$(TILE)/groute.hash: FORCE $(TILE)/cts.odb global_route.tcl $(FLOW_COMMON) $(TILE_SETTINGS) $(TILE_SDC)
+	$(hash)
+$(TILE)/groute.odb: $(TILE)/groute.hash
+	$(call run,tcl_tile,groute,$(openroad) flow/global_route.tcl)
+	@sed -n '/GRT-0096/,/^Total/p' $(TILE)/logs/groute.log | tail -n +2 > $(TILE)/reports/groute_congestion.txt
+	@cat $(TILE)/reports/groute_summary.txt
 
 tile-check: $(TILE)/place.odb
 	cd $(ROOT) && $(python) scripts/check_floorplan.py tcl_tile build/tcl_tile/place.odb

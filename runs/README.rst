@@ -65,6 +65,28 @@ counts wait for routing. Commits name the tree that the run used.
      - 70,387
      - 9,167
      - :doc:`tile_placement`
+   * - tile-c1
+     - tile
+     - clock tree
+     - +2.9
+     - 0
+     - +9.4
+     - not routed
+     - not routed
+     - ---
+     - 9,709
+     - :doc:`tile_clock_route`
+   * - tile-g1
+     - tile
+     - global route
+     - +0.1
+     - 0
+     - +2.8
+     - 0
+     - not routed
+     - ---
+     - ---
+     - :doc:`tile_clock_route`
    * - top-p2
      - top
      - detailed placement

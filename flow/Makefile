@@ -32,7 +32,7 @@ run = cd $(ROOT) && DESIGN=$(1) OUT=build/$(1) STAGE=$(2) flow/stage.sh $(2) $(3
 openroad = openroad -no_splash -exit
 python = openroad -python -exit
 
-.PHONY: all tile tile-synth tile-floorplan tile-grid tile-place tile-cts tile-groute tile-route tile-final tile-check tile-views FORCE
+.PHONY: all tile tile-synth tile-floorplan tile-grid tile-place tile-cts tile-groute tile-route tile-eco tile-final tile-check tile-views FORCE
 all: tile
 
 # tile
@@ -93,6 +93,7 @@ $(TILE)/reports/place_summary.txt: $(TILE)/report_place.hash
 tile-cts: $(TILE)/cts.odb
 tile-groute: $(TILE)/groute.odb
 tile-route: $(TILE)/route.odb
+tile-eco: $(TILE)/eco.odb
 tile-final: $(TILE)/final.odb $(TILE)/final.gds
 
 $(TILE)/cts.hash: FORCE $(TILE)/place.odb cts.tcl clock_split.tcl $(FLOW_COMMON) $(TILE_SETTINGS) $(TILE_SDC)
@@ -114,7 +115,14 @@ $(TILE)/route.odb: $(TILE)/route.hash
 	$(call run,tcl_tile,route,$(openroad) flow/detail_route.tcl)
 	@grep -E "Total number of violations|DRT-0199" $(TILE)/logs/route.log | tail -n 2
 
-$(TILE)/final.hash: FORCE $(TILE)/route.odb final.tcl extract.tcl $(FLOW_COMMON) $(TILE_SETTINGS) $(TILE_SDC)
+# slew repair on the routed tile by threshold flavour only, no wire changes
+$(TILE)/eco.hash: FORCE $(TILE)/route.odb eco.tcl extract.tcl $(FLOW_COMMON) $(TILE_SETTINGS) $(TILE_SDC)
+	$(hash)
+$(TILE)/eco.odb: $(TILE)/eco.hash
+	$(call run,tcl_tile,eco,$(openroad) flow/eco.tcl)
+	@cat $(TILE)/reports/eco.txt
+
+$(TILE)/final.hash: FORCE $(TILE)/eco.odb final.tcl extract.tcl $(FLOW_COMMON) $(TILE_SETTINGS) $(TILE_SDC)
 	$(hash)
 $(TILE)/final.odb: $(TILE)/final.hash
 	$(call run,tcl_tile,final,$(openroad) flow/final.tcl)

@@ -1,6 +1,6 @@
 source flow/common.tcl
 source flow/extract.tcl
-open_stage $out/route.odb {SS FF}
+open_stage $out/eco.odb {SS FF}
 
 # fill and decap in the gaps left by placement, in both flavours since a gap
 # takes the implant of its neighbours

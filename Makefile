@@ -16,11 +16,11 @@ tile-place:
 top-place:
 	$(MAKE) -C flow top-place
 
-# the tile to GDS and the top as far as its stages go, the tile first since
-# the top reads its views
+# both levels to GDS, the tile first since the top reads its views and
+# stream; the top's final report includes its drop analysis from the bumps
 layout:
 	$(MAKE) -C flow tile-final tile-views
-	$(MAKE) -C flow top-place
+	$(MAKE) -C flow top-gds top-final
 
 # sign-off of every level, recorded in runs/signoff.csv, then the own checks
 signoff: layout

@@ -420,8 +420,14 @@ and east edges at identical offsets on M4 and M6, so that each faces its
 neighbour across the channel, and the load, result, scan, clock and reset
 ports sit on the south edge on M3 and M5. Tile signals use M2 to M6.
 
-The top die is 922.5 um by 213.6 um. The eight tiles stand in one row along
-the north edge, tile 0 at the west, with 7.99 um channels. A 45 um strip along
+The top die is 944.1 um by 213.6 um. The eight tiles stand in one row along
+the north edge, tile 0 at the west, with 7.99 um channels and a 21.6 um margin
+at each end. Each margin carries the 364 stream and sum wires that turn into
+tile 0 or out of tile 7, which take about 8 um of M3, M5 and M7 at 46 tracks a
+um after derating, and rows for the buffers of the 257 through-bus ports
+beside them. With 10.8 um margins and no rows there, the port buffers were
+placed in the strip, so each through-bus bit crossed the margin twice and
+global routing overflowed at both ends of the row. A 45 um strip along
 the south holds the SRAMs and the top logic: the cluster-table macros under
 tile 0, near the stream generator, the track-table macros in the middle, and
 the dividers and the result collector in the south-east beside the chain's
@@ -438,7 +444,10 @@ tile's height, and the west-east ports and their routes need about 620. A
 VDD and VSS pair of M6 straps blocks 12 tracks, so the 5.4 um pitch costs 14%
 of M6 and leaves about 2,100. The tile's supply pins are its M6 straps. The
 top joins them from M7, with M8 and M9 above, and feeds the grid from bumps on
-a 50 um pitch that alternate VDD and VSS. The static drop allowed at
+a 50 um pitch that alternate VDD and VSS. The array of 18 by 4 bumps is
+centred on the die, and the M9 straps stand in VDD and VSS pairs on a 25 um
+pitch, one pair under each column, so that every 16 um pad covers a strap of
+its own net. The static drop allowed at
 full-occupancy power is 2.4% (3% at 1.25 times that power), shared as 0.5% in
 the tile and 1.9% at the top, because the drops of the two levels add. Each
 SRAM counts 4 mW. Power is taken over the workload run's steady window,

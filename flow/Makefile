@@ -207,4 +207,62 @@ $(TOP)/reports/place_summary.txt: $(TOP)/report_place.hash
 top-check: $(TOP)/place.odb
 	cd $(ROOT) && $(python) scripts/check_floorplan.py tcl_top build/tcl_top/place.odb
 
+.PHONY: top-cts top-groute top-route top-gds top-bumps top-final
+top-cts: $(TOP)/cts.odb
+top-groute: $(TOP)/groute.odb
+top-route: $(TOP)/final.odb
+top-gds: $(TOP)/final.gds
+top-bumps: $(TOP)/bumps_VDD.loc
+top-final: $(TOP)/reports/final_summary.txt
+
+$(TOP)/cts.hash: FORCE $(TOP)/place.odb top_cts.tcl $(FLOW_COMMON) $(TOP_SETTINGS) $(TOP_SDC)
+	$(hash)
+$(TOP)/cts.odb: $(TOP)/cts.hash
+	$(call run,tcl_top,cts,$(openroad) flow/top_cts.tcl)
+	@cat $(TOP)/reports/cts_summary.txt
+
+$(TOP)/groute.hash: FORCE $(TOP)/cts.odb top_global_route.tcl $(FLOW_COMMON) $(TOP_SETTINGS) $(TOP_SDC)
+	$(hash)
+$(TOP)/groute.odb: $(TOP)/groute.hash
+	$(call run,tcl_top,groute,$(openroad) flow/top_global_route.tcl)
+	@sed -n '/GRT-0096/,/^Total/p' $(TOP)/logs/groute.log | tail -n +2 > $(TOP)/reports/groute_congestion.txt
+	@cat $(TOP)/reports/groute_summary.txt
+
+$(TOP)/route.hash: FORCE $(TOP)/groute.odb top_route.tcl $(FLOW_COMMON) $(TOP_SETTINGS) $(TOP_SDC)
+	$(hash)
+$(TOP)/route.odb: $(TOP)/route.hash
+	$(call run,tcl_top,route,$(openroad) flow/top_route.tcl)
+	@grep -E "DRT-0199|DRT-0267" $(TOP)/logs/route.log | tail -n 2
+	@cat $(TOP)/reports/route_summary.txt
+
+$(TOP)/fill.hash: FORCE $(TOP)/route.odb top_fill.tcl $(FLOW_COMMON) $(TOP_SETTINGS)
+	$(hash)
+$(TOP)/final.odb: $(TOP)/fill.hash
+	$(call run,tcl_top,fill,$(openroad) flow/top_fill.tcl)
+	@cat $(TOP)/reports/fill_summary.txt
+$(TOP)/final.def $(TOP)/final.v: $(TOP)/final.odb
+
+# the tile's stream is read if it exists, and the merge stops without it
+TOP_LEFS := $(CELL_LEFS) $(PLATFORM_LEF)/fakeram7_128x64.lef $(PLATFORM_LEF)/fakeregfile_128x64.lef build/tcl_tile/views/tcl_tile.lef
+$(TOP)/gds.hash: FORCE $(TOP)/final.def gds.py settings.py $(TOP_SETTINGS) $(TILE)/views/tcl_tile.lef $(wildcard $(TILE)/final.gds)
+	$(hash)
+$(TOP)/final.gds: $(TOP)/gds.hash
+	$(call run,tcl_top,gds,klayout -zz -r flow/gds.py -rd design=tcl_top -rd def_file=build/tcl_top/final.def -rd out_file=build/tcl_top/final.gds -rd lefs="$(TOP_LEFS)")
+	@grep -E "^gds: .*(written|empty)" $(TOP)/logs/gds.log
+
+# supply bumps: the feed points for signoff (committed) and for the drop analysis
+$(TOP)/bumps.hash: FORCE $(TOP)/final.odb bumps.py settings.py $(TOP_SETTINGS)
+	$(hash)
+$(TOP)/bumps_VDD.loc: $(TOP)/bumps.hash
+	$(call run,tcl_top,bumps,$(python) flow/bumps.py build/tcl_top/final.odb signoff/tcl_top_bumps.toml build/tcl_top/bumps)
+	@grep "^bumps:" $(TOP)/logs/bumps.log
+
+$(TOP)/final_report.hash: FORCE $(TOP)/final.odb $(TOP)/bumps_VDD.loc top_final.tcl top_ir.tcl extract.tcl $(FLOW_COMMON) $(TOP_SETTINGS) $(TOP_SDC)
+	$(hash)
+$(TOP)/reports/final_summary.txt: $(TOP)/final_report.hash
+	$(call run,tcl_top,final_report,$(openroad) flow/top_final.tcl)
+	$(call run,tcl_top,final_ir,$(openroad) flow/top_ir.tcl)
+	@grep -E "Worstcase|Average|Supply voltage|Net  " $(TOP)/logs/final_ir.log | tee $(TOP)/reports/final_ir_summary.txt
+	@cat $@
+
 FORCE:

@@ -13,6 +13,14 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 foreach layer {M5 M6 M7 M8 M9} {
   lassign [set [string tolower $layer]_straps] width spacing pitch offset
+
+  # a pair centred under each column of the bump array, which is centred on the die
+  if {$offset eq "bumps"} {
+    set columns [expr {int($die_width / $bump_pitch)}]
+    set first_column [expr {($die_width - ($columns - 1) * $bump_pitch) / 2.0}]
+    set core_left [expr {[[[ord::get_db_block] getCoreArea] xMin] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    set offset [expr {fmod($first_column - $core_left - ($width + $spacing) / 2.0 + $pitch, $pitch)}]
+  }
   add_pdn_stripe -grid top -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
 }
 add_pdn_connect -grid top -layers {M1 M2}

@@ -54,7 +54,7 @@ def place(inst, x, y, orient):
 tiles = find(r"u_tile(\d)")
 channel = um(settings["tile_channel"])
 row_y = um(settings["tile_row_y"])
-x = core.xMin()
+x = um(settings["tile_row_x"])
 for tile in tiles:
     place(tile, x, row_y, "R0")
     x += tile.getMaster().getWidth() + channel
@@ -64,7 +64,7 @@ if x - channel > core.xMax() or row_y + tiles[0].getMaster().getHeight() > core.
 # cluster table below tile 0, pins (west edge in R0) turned east towards the stream generator
 gap = um(settings["macro_gap"])
 cluster = find(r"u_cluster_table\.g_column\[(\d)\]\.u_sram\.u_macro")
-x = core.xMin()
+x = um(settings["tile_row_x"])
 for macro in cluster:
     place(macro, x, core.yMin(), "MY")
     x += macro.getMaster().getWidth() + gap

@@ -5,12 +5,16 @@ set blocks {tcl_tile}
 
 # floorplan
 # the row is eight 105.624 um tiles and seven 7.992 um channels, 900.936 um,
-# with 10.8 um of routing margin at each end for the buses that turn into
-# tile 0 and out of tile 7. the south strip is 45.36 um tall and holds the
-# SRAMs (at most 33.6 um) with the top logic above and beside them.
-set die_width 922.536
+# with a 21.6 um margin at each end. the margins hold rows for the through-bus
+# port buffers beside tile 0 and tile 7, and the 364 stream and sum wires that
+# turn up into tile 0 and down out of tile 7 (about 46 vertical tracks a um on
+# M3, M5 and M7 after derating, so 8 um at full use). the south strip is 45.36
+# um tall and holds the SRAMs (at most 33.6 um) with the top logic above and
+# beside them.
+set die_width 944.136
 set die_height 213.57
-set core_margin {10.8 4.32 10.8 4.32}
+set core_margin {1.08 4.32 1.08 4.32}
+set tile_row_x 21.6
 set utilization_max 40
 set tile_row_y 51.84
 set tile_channel 7.992
@@ -33,7 +37,9 @@ set m5_straps {0.12 0.072 5.4 2.7}
 set m6_straps {0.288 0.096 5.4 2.7}
 set m7_straps {0.544 0.48 10.8 5.4}
 set m8_straps {1.6 1.6 25.92 6.48}
-set m9_straps {1.6 1.6 25.92 6.48}
+# M9 pairs every 25 um, one under each column of the 50 um bump array, which
+# the grid stage finds from the bump settings
+set m9_straps {1.6 1.6 25.0 bumps}
 
 # placement and layers
 set routing_layers {M2 M7}
@@ -43,3 +49,46 @@ set supply_pin_layer M9
 set place_density 0.45
 set scan_chains_per_clock {core_clk 16; rx_clk 8}
 set scan_lane_pattern {g_lane\[(\d+)\]}
+
+# clock tree
+# the SRAMs join the register tree afterwards, since the tree builder would clock them with the tiles
+set cts_late_masters {fakeram7_128x64 fakeregfile_128x64}
+# both clock ports sit on the south edge, far from the tree's root
+set cts_root_ports {core_clk rx_clk}
+# a tile clock pin above 100 fF is more than a leaf buffer drives, so it gets a BUFx24 (SLVT, the fastest) of its own
+set cts_block_pin_cap_max 100
+set cts_block_pin_driver BUFx24_ASAP7_75t_SL
+# the tiles' root buffer taps the tree within 150 um of itself, about one tile pitch
+set cts_tap_reach 150
+# the register tree takes up to ten BUFx12f (about 20 ps each) when the tiles' pins arrive late
+set cts_delay_stage 20
+set cts_max_delay_stages 10
+
+# hold repair
+# the delay cells that the platform bars halve the hold buffers (4,000 against 9,000 with BUFx2 alone)
+set hold_delay_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}
+# about 7,000 endpoints start below the margin, more than the default 20% of cells allows
+set hold_buffer_percent 40
+
+# global route
+# the platform's capacity derating on M2 to M7, as for the tile
+set groute_adjustment 0.25
+# incremental rerouting during repair stopped on a usage underflow (GRT-0229), and a whole route takes a minute
+set groute_incremental 0
+
+# detailed route
+# the router's own default pass limit
+set route_end_iterations 64
+# filler cells only, since decap placed after routing can break spacing, in
+# both flavours because the placer fills each threshold implant with its own
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# stream
+# the platform ships no stream for either SRAM, so they stay empty cells in the GDS
+set gds_allow_empty {fakeram7_128x64 fakeregfile_128x64}
+
+# supply bumps
+# a 50 um array of 16 um pads alternating VDD and VSS, at the typical corner's 0.7 V
+set bump_pitch 50
+set bump_pad 16
+set bump_volts 0.7

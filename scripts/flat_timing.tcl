@@ -83,6 +83,37 @@ foreach group [lsort [dict keys $groups]] {
   lassign [arrival_range [dict get $groups $group]] count low mean high
   puts $summary [format "arrival_ps %s registers %d min %.1f mean %.1f max %.1f" $group $count $low $mean $high]
 }
+
+# registers on port paths of the top (the first register after an input, the
+# last before an output), per clock, top and tiles apart
+set data_inputs {}
+foreach port [all_inputs] {
+  if {[lsearch -exact {core_clk rx_clk} [get_full_name $port]] < 0} {
+    lappend data_inputs $port
+  }
+}
+set port_cells [concat \
+  [get_cells -quiet -of_objects [all_fanout -from $data_inputs -endpoints_only -flat]] \
+  [get_cells -quiet -of_objects [all_fanin -to [all_outputs] -startpoints_only -flat]]]
+set port_names [dict create]
+foreach cell $port_cells {
+  dict set port_names [get_full_name $cell] 1
+}
+foreach clock {core_clk rx_clk} {
+  set groups [dict create]
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    set name [get_full_name $pin]
+    if {![dict exists $port_names [get_full_name [get_cells -of_objects $pin]]]} {
+      continue
+    }
+    set group [expr {[regexp {^(u_tile\d)/} $name -> tile] ? "tiles" : "top"}]
+    dict lappend groups $group $pin
+  }
+  foreach group [lsort [dict keys $groups]] {
+    lassign [arrival_range [dict get $groups $group]] count low mean high
+    puts $summary [format "port_register_arrival_ps %s %s registers %d min %.1f mean %.1f max %.1f" $clock $group $count $low $mean $high]
+  }
+}
 close $summary
 
 report_checks -path_delay max -group_path_count 10 -digits 1 > $out/setup.rpt

@@ -15,16 +15,14 @@ define hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# GDS by KLayout from a copy of the final DEF that draws the database's wire
-# shapes (stream_def.py), with a technology file written at run time so that
-# the LEF paths hold from the build folder
+# GDS by KLayout from the final DEF, with a technology file written at run time
+# so that the LEF paths hold from the build folder
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 define gds
-	cd $(ROOT) && python3 flow/stream_def.py build/$(1)/final.def build/$(1)/final_stream.def
 	cd $(ROOT) && $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output build/$(1)/klayout.lyt --lef-files $(2) --reference-dir build/$(1)
-	$(call run,$(1),gds,env GDS_ALLOW_EMPTY='$(4)' klayout -zz -rd design_name=$(1) -rd in_def=build/$(1)/final_stream.def \
+	$(call run,$(1),gds,env GDS_ALLOW_EMPTY='$(4)' klayout -zz -rd design_name=$(1) -rd in_def=build/$(1)/final.def \
 	  -rd in_files="$(3)" -rd seal_file= -rd out_file=build/$(1)/final.gds -rd tech_file=build/$(1)/klayout.lyt \
 	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
 endef
@@ -118,10 +116,11 @@ $(TILE)/route.odb: $(TILE)/route.hash
 	@grep -E "Total number of violations|DRT-0199" $(TILE)/logs/route.log | tail -n 2
 
 # slew repair on the routed tile by threshold flavour only, no wire changes
-$(TILE)/eco.hash: FORCE $(TILE)/route.odb eco.tcl extract.tcl $(FLOW_COMMON) $(TILE_SETTINGS) $(TILE_SDC)
+$(TILE)/eco.hash: FORCE $(TILE)/route.odb eco.tcl eco_apply.py extract.tcl $(FLOW_COMMON) $(TILE_SETTINGS) $(TILE_SDC)
 	$(hash)
 $(TILE)/eco.odb: $(TILE)/eco.hash
 	$(call run,tcl_tile,eco,$(openroad) flow/eco.tcl)
+	$(call run,tcl_tile,eco_apply,$(python) flow/eco_apply.py build/tcl_tile/route.odb build/tcl_tile/eco_swaps.txt build/tcl_tile/eco.odb)
 	@cat $(TILE)/reports/eco.txt
 
 $(TILE)/final.hash: FORCE $(TILE)/eco.odb final.tcl extract.tcl $(FLOW_COMMON) $(TILE_SETTINGS) $(TILE_SDC)
@@ -130,7 +129,7 @@ $(TILE)/final.odb: $(TILE)/final.hash
 	$(call run,tcl_tile,final,$(openroad) flow/final.tcl)
 	@cat $(TILE)/reports/final_summary.txt
 
-$(TILE)/final.gds: $(TILE)/final.odb stream_def.py
+$(TILE)/final.gds: $(TILE)/final.odb
 	$(call gds,tcl_tile,$(CELL_LEFS),$(CELL_GDS))
 
 tile-check: $(TILE)/place.odb
@@ -246,11 +245,10 @@ $(TOP)/final.def $(TOP)/final.v: $(TOP)/final.odb
 
 # the tile's stream is read if it exists, and the merge stops without it
 TOP_LEFS := $(CELL_LEFS) $(PLATFORM_LEF)/fakeram7_128x64.lef $(PLATFORM_LEF)/fakeregfile_128x64.lef build/tcl_tile/views/tcl_tile.lef
-$(TOP)/gds.hash: FORCE $(TOP)/final.def gds.py stream_def.py settings.py $(TOP_SETTINGS) $(TILE)/views/tcl_tile.lef $(wildcard $(TILE)/final.gds)
+$(TOP)/gds.hash: FORCE $(TOP)/final.def gds.py settings.py $(TOP_SETTINGS) $(TILE)/views/tcl_tile.lef $(wildcard $(TILE)/final.gds)
 	$(hash)
 $(TOP)/final.gds: $(TOP)/gds.hash
-	cd $(ROOT) && python3 flow/stream_def.py build/tcl_top/final.def build/tcl_top/final_stream.def
-	$(call run,tcl_top,gds,klayout -zz -r flow/gds.py -rd design=tcl_top -rd def_file=build/tcl_top/final_stream.def -rd out_file=build/tcl_top/final.gds -rd lefs="$(TOP_LEFS)")
+	$(call run,tcl_top,gds,klayout -zz -r flow/gds.py -rd design=tcl_top -rd def_file=build/tcl_top/final.def -rd out_file=build/tcl_top/final.gds -rd lefs="$(TOP_LEFS)")
 	@grep -E "^gds: .*(written|empty)" $(TOP)/logs/gds.log
 
 # supply bumps: the feed points for signoff (committed) and for the drop analysis

@@ -3,6 +3,10 @@
 # of a cell share one layout apart from the threshold implant, so no cell moves
 # and no wire changes; the stage stops if a driver has no such twin, if a pin is
 # still over its limit after the swap, or if setup or hold go negative.
+#
+# extraction drops the router's patches from the session's database, so this
+# session only finds and checks the swaps and lists them; eco_apply.py makes
+# them on the routed database as written by the router.
 source flow/common.tcl
 source flow/extract.tcl
 open_stage $out/route.odb {SS FF}
@@ -41,6 +45,7 @@ set report [open $out/reports/eco.txt w]
 puts $report [summary before]
 
 set drivers {}
+set swaps {}
 foreach name [slew_violators] {
   set pin [get_pins $name]
   set net [get_nets -of_objects $pin]
@@ -60,6 +65,7 @@ foreach name [lsort -unique $drivers] {
   }
   $inst swapMaster $twin_master
   puts $report "swap $name $master $twin"
+  lappend swaps [list $name $twin]
   puts "eco: swap $name $master -> $twin"
 }
 
@@ -76,4 +82,8 @@ foreach min_max {max min} {
     error "eco: negative $min_max slack after the swap"
   }
 }
-write_db $out/eco.odb
+set list [open $out/eco_swaps.txt w]
+foreach swap $swaps {
+  puts $list [join $swap " "]
+}
+close $list

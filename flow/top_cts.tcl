@@ -159,8 +159,11 @@ foreach master $cts_late_masters {
 
 # clock tree
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+if {![info exists cts_extra_args]} {
+  set cts_extra_args {}
+}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L \
-  -sink_clustering_enable -repair_clock_nets {*}$insertion_args
+  -sink_clustering_enable -repair_clock_nets {*}$insertion_args {*}$cts_extra_args
 report_cts -out_file $out/reports/cts_tree.rpt
 
 # clock nets below a net, through buffers other than skip, and whether each clocks registers

@@ -196,6 +196,10 @@ module tcl_tb;
   endfunction
 
   initial begin
+    // the design's assertions judge its state once the resets have acted: from
+    // the random or all-ones starts of a gate-level run, a reset synchronizer
+    // can read released before the bench's reset reaches it
+    $assertoff;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
@@ -233,6 +237,7 @@ module tcl_tb;
     /* verilator lint_on ZERODLY */
 
     repeat (RESET_CYCLES) @(posedge core_clk);
+    $asserton;
     rx_running = 1'b1;
   end
 

@@ -70,8 +70,8 @@ Tile
 ----
 
 The tile's drop was measured by the sign-off command on the routed tile of run
-tile-r1, fed over its 29 M6 pin shapes of each net, at the workload's power of
-18.68 mW (TT).
+tile-r2 (after its ECO), fed over its 29 M6 pin shapes of each net, at the
+workload's power of 18.67 mW (TT).
 
 .. list-table::
    :header-rows: 1
@@ -81,12 +81,12 @@ tile-r1, fed over its 29 M6 pin shapes of each net, at the workload's power of
      - at 1.25 times
      - budget at 1.25 times
    * - VDD
-     - 0.358% (2.51 mV)
-     - 0.448%
+     - 0.369% (2.58 mV)
+     - 0.461%
      - 0.625%
    * - VSS
-     - 0.365% (2.56 mV)
-     - 0.456%
+     - 0.364% (2.55 mV)
+     - 0.455%
      - 0.625%
 
 .. image:: images/tile_ir_vdd.png
@@ -100,9 +100,9 @@ tile-r1, fed over its 29 M6 pin shapes of each net, at the workload's power of
 The maps show the worst drop in each square micron at 1.25 times the workload
 power, from blue (none) to red (0.625% of the supply, the tile's share at that
 power). They were drawn by ``scripts/ir_map.py`` from the per-pin voltages of
-the sign-off run tile-r1, scaled by 1.25, since a static drop is linear in the
-current. The highest drop lies at the west and east edges, furthest from the
-M5 straps that end there.
+the sign-off run on tile-r2, scaled by 1.25, since a static drop is linear in
+the current. The highest drop lies at the west and east edges, furthest from
+the M5 straps that end there.
 
 Top
 ---

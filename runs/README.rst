@@ -114,14 +114,14 @@ Commits name the tree that the run used.
      - :doc:`tile_route`
    * - tile-r2
      - tile
-     - detailed route, sign-off timing
+     - detailed route, slew ECO, sign-off run (PASS)
      - +12.1
      - 0
      - +0.4
      - 0
      - 0
-     - ---
-     - 10,130
+     - 79,779
+     - 10,063
      - :doc:`tile_route`
    * - top-p2
      - top

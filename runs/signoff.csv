@@ -1,7 +1,17 @@
 name,figure,value
+tcl_tile,bench_full_end_ns,2632
+tcl_tile,bench_full_start_ns,393
+tcl_tile,bench_latency_cycles,192
+tcl_tile,bench_sector_cycles,64
+tcl_tile,cell_area_um2,10063.1
+tcl_tile,core_area_um2,16062.8
+tcl_tile,die_area_um2,16626.3
 tcl_tile,excepted_endpoints,0
 tcl_tile,exceptions,2
 tcl_tile,hold_slack_ns,0.000365
 tcl_tile,period_ns,1
+tcl_tile,power_mw,18.6662
 tcl_tile,setup_slack_ns,0.012101
+tcl_tile,synth_cells,69287
 tcl_tile,timed_endpoints,30028
+tcl_tile,wire_length_um,441847

@@ -135,3 +135,86 @@ FF, less than the 4 to 6 ps by which flat timing can read worse than the
 block alone. Three data pins now exceed the Liberty slew limit at SS by up to
 5.5 ps. The whole sign-off run was not repeated on tile-r2; the figures of
 the other checks are those of tile-r1.
+
+Slew ECO and the whole sign-off run
+-----------------------------------
+
+The three pins over the slew limit are loads of one net, ``_008593_``, which an
+INVx3 (LVT) at y = 25 um drives to eleven loads up to y = 139 um. The ECO stage
+(``flow/eco.tcl``, then ``flow/eco_apply.py``) reads the router's database,
+extracts it, lists each driver of a net with a data pin over the limit at SS
+and checks its SLVT twin in the same session. The flavours of a cell share one
+layout apart from the threshold implant, so the swap moves no cell and changes
+no wire. The swaps are then made on the routed database as the router wrote
+it, and the fill stage follows.
+
+::
+
+    before setup_wns_ps 12.2 hold_wns_ps 0.2 slew_violators 3
+    swap _067040_ INVx3_ASAP7_75t_L INVx3_ASAP7_75t_SL
+    after setup_wns_ps 12.2 hold_wns_ps 0.2 slew_violators 0
+
+The first version of the stage wrote its database from the session that had
+run the extraction, which drops the router's patches. The sign-off routing
+check then found 12,503 M2 min-area and 4,543 M3 corner-spacing markers, and
+LVS found seven M2 stubs of the database missing from the GDS. Writing the
+swaps onto the router's own database cured both.
+
+The gate-level runs from random and all-ones starts stopped on a hazard
+assertion of the result collector, which checked its state while a reset
+synchronizer, started at 1, read released before the bench's reset reached it.
+The testbench now holds the design's assertions off until its reset has acted
+(``$assertoff`` until the reset cycles have passed), and all 18 gate-level runs
+pass.
+
+The whole sign-off run on tile-r2 with the ECO (commit ee1908a, 1,125 s on six
+cores) ends in SIGNOFF PASS, with 26 checks passed. Its figures are in
+``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tile-r2 with the ECO
+     - limit
+   * - setup slack, func, SS / TT / FF
+     - +12.1 / +107.4 / +127.5 ps
+     - 0
+   * - hold slack, func, SS / TT / FF
+     - +7.1 / +5.1 / +0.4 ps
+     - 0
+   * - data-pin slew, SS (worst, ``_069664_/B``)
+     - 313.1 ps
+     - 320 ps
+   * - clock-pin slew, TT
+     - 45.9 ps
+     - 60 ps
+   * - port registers from the mean arrival, SS / TT / FF
+     - 38.2 / 30.0 / 26.0 ps
+     - 50 ps
+   * - clock latency and skew, SS
+     - 316.9 ps, 76.2 ps
+     - ---
+   * - static IR drop, VDD / VSS
+     - 0.369% / 0.364%
+     - 0.5%
+   * - power, TT, workload
+     - 18.67 mW
+     - ---
+   * - placed cells, utilization
+     - 79,779, 63.1%
+     - ---
+   * - wire, vias
+     - 441,847 um, 753,289
+     - ---
+   * - DRC
+     - 0 judged (12,236 markers in 12 rules that stock blocks break too, on 36 of 176 windows)
+     - 0
+   * - mutants, all / control
+     - 96.7% / 95.0%
+     - ---
+
+Two mutants survive: bit 5 of the column sum's reset constant
+(``rtl/tcl_tile_column_sum.sv``:51) and ``u_load.track_stage`` stuck at 1
+(``rtl/tcl_tile_load.sv``:233). The hold slack at FF is 0.4 ps, less than the
+4 to 6 ps by which flat timing can read worse than the tile alone.

@@ -61,8 +61,12 @@ for row in range(rows):
             nearest = min(reach, key=lambda box: abs((box[0] + box[1]) / 2 - x))
             rerouted.append((name, x, y, abs((nearest[0] + nearest[1]) / 2 - x)))
             under = [nearest]
+        # the pad meets its strap over the pad's length, so the strap is fed at
+        # points 4 um apart along that length rather than at one point
         for box in under:
-            points[name].append((round((box[0] + box[1]) / 2, 3), round(y, 3)))
+            for step in range(-2, 3):
+                point_y = min(max(y + step * pad / 4, box[2]), box[3])
+                points[name].append((round((box[0] + box[1]) / 2, 3), round(point_y, 3)))
 
 with open(toml_path, "w") as text:
     text.write(f"# written by flow/bumps.py from {database_path}: supply feed points of the {columns} x {rows} bump array\n")

@@ -1,4 +1,4 @@
-include = "signoff/tcl_top.limits.toml"
+include = ["signoff/tcl_top.limits.toml", "signoff/tcl_top_bumps.toml"]
 design = "design.json"
 patience = 4
 
@@ -22,6 +22,12 @@ model = ["rtl/macro/fakeram7_128x64.sv"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/macro/fakeregfile_128x64.sv"]
+
+# each SRAM adds 4 mW to its Liberty power for the power and drop figures, which
+# overstates its draw by that Liberty power (about 1.3 pJ an edge)
+[power]
+macro_mw.fakeram7_128x64 = 4.0
+macro_mw.fakeregfile_128x64 = 4.0
 
 [[macro]]
 name = "tcl_tile"

@@ -107,7 +107,50 @@ the M5 straps that end there.
 Top
 ---
 
-The top feeds its grid from the bump points given to the sign-off command as
-``[power]`` sources. Its drop has not been measured yet, since the top is not
-routed. Eight tiles at 18.7 mW, eight SRAMs at 4 mW and the top logic draw
-roughly 0.3 A at 0.7 V, or about 9 mA a bump over the die's 36 VDD bumps.
+The top feeds its grid from the bumps, given to the sign-off command as
+``[power]`` sources in ``signoff/tcl_top_bumps.toml``, which
+``flow/bumps.py`` writes from the routed database. The array of 18 by 4 bumps
+is centred on the die. Each 16 um pad covers one M9 strap of its own net and
+feeds it at five points 4 um apart along the pad's length, 180 points a net.
+Each tile draws the power of its own sign-off run (18.67 mW), and each SRAM
+4 mW on top of its Liberty power, which overstates the SRAMs' share.
+
+The drop was measured by the sign-off command on run top-r1, at the top's
+power of 242 mW (TT), which draws 0.35 A at 0.7 V.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - drop at workload power
+     - at 1.25 times
+     - budget at 1.25 times
+   * - VDD
+     - 9.85% (68.9 mV)
+     - 12.3%
+     - 2.375%
+   * - VSS
+     - 14.69% (102.8 mV)
+     - 18.4%
+     - 2.375%
+
+.. image:: images/top_ir_vdd.png
+   :width: 600
+   :alt: VDD drop of the top at 1.25 times the workload power
+
+.. image:: images/top_ir_vss.png
+   :width: 600
+   :alt: VSS drop of the top at 1.25 times the workload power
+
+The maps are drawn like the tile's, in 2 um pixels, with red at 2.375% of the
+supply (the top's share at 1.25 times the power). The tiles show white, since
+only their supply pins belong to the top's analysis. The drop misses its
+budget by a factor of six to eight. It is worst in the strip's west end
+(103 mV at the cluster-table SRAMs, 84 mV at x = 50 to 100 um) and around the
+track-table SRAMs in the middle (46 mV), and stays under 21 mV elsewhere. Both
+places hold SRAMs and the top's densest logic. The likely cause, not yet
+confirmed by a run, is that their current reaches the M7 straps only through
+the strip's thin M5 and M6 straps (0.12 um and 0.288 um at a 5.4 um pitch) and
+the SRAMs' M4 pin rails. Wider straps in the strip and M5 straps of their own
+over each SRAM are the changes to try. The current in the
+tiles' own grids and their 0.37% are not part of this figure.

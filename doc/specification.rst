@@ -402,12 +402,16 @@ needs a reason from a report, a review or a failing test, and is recorded in
      - 105.624
      - 157.410
      - 16,626
-     - routed tile, run tile-r1
+     - routed tile, runs tile-r1 and tile-r2
    * - top
-     - 922.536
+     - 944.136
      - 213.570
-     - 197,026
-     - floorplan of the placed top, run top-p3; the top is not routed yet
+     - 201,639
+     - routed top, run top-r1
+
+The top's die was 922.536 um wide at the freeze, from the placed top. It grew
+to 944.136 um when the margins at the ends of the tile row were widened to
+21.6 um for the through-bus wires and port buffers (Floorplan, below).
 
 Floorplan
 ---------

@@ -145,6 +145,17 @@ Commits name the tree that the run used.
      - 47,445
      - 8,013
      - :doc:`top_placement`
+   * - top-r1
+     - top
+     - detailed route, sign-off run (FAIL)
+     - -121.7
+     - -530
+     - -56.6 (FF)
+     - 0
+     - 0 judged
+     - 53,201
+     - 8,319
+     - :doc:`top_route`
    * - bench-1
      - top
      - RTL bench

@@ -43,8 +43,8 @@ reason = "write pointer of each receive FIFO, Gray coded, into core_clk; the reg
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["g_lane*.u_fifo.read_gray[*"]
-reason = "read pointer of each receive FIFO, Gray coded, back into rx_clk"
+from = ["g_lane*.u_fifo.read_gray[*", "g_lane*.u_fifo.read_binary[3]_reg"]
+reason = "read pointer of each receive FIFO, Gray coded, back into rx_clk; the Gray code's top bit equals the binary count's, so synthesis keeps one register for both"
 
 [[crossing]]
 scheme = "qualified"
@@ -56,12 +56,6 @@ scheme = "reset"
 from = ["core_rst_n", "rx_rst_n"]
 modes = ["func"]
 reason = "each reset reaches only two-stage synchronizers, one per domain and reset"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "rx_rst_n"]
-modes = ["shift"]
-reason = "in shift mode the synchronizer stages take scan data and the resets reach no register"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,4 +1,4 @@
-# written by flow/bumps.py from build/tcl_top/grid.odb: supply feed points of the 18 x 4 bump array
+# written by flow/bumps.py from build/tcl_top/final.odb: supply feed points of the 18 x 4 bump array
 [power]
 sources.VDD = [
   ["M9", 48.668, 23.785],

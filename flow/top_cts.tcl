@@ -380,7 +380,8 @@ report_clock_latency -digits 1 > $prefix\_latency.rpt
 set unrepaired [list [sta::worst_slack_cmd max] [sta::total_negative_slack_cmd max] [sta::worst_slack_cmd min] [sta::total_negative_slack_cmd min]]
 set tree_balance [balance_report]
 
-# setup, then hold at the slow corner
+# slew and wire length on the long top nets, then setup, then hold at the slow corner
+repair_design
 repair_timing -setup -skip_last_gasp
 set cells_before [llength [$block getInsts]]
 repair_hold
@@ -390,6 +391,18 @@ detailed_placement
 check_placement -verbose
 global_connect
 estimate_parasitics -placement
+
+# standard cells only, taps and fill left out
+proc standard_cell_area {} {
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![string match TAPCELL* [$master getName]] && ![string match FILLER* [$master getName]]} {
+      set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
+    }
+  }
+  return $area
+}
 
 set summary [open $prefix\_summary.txt w]
 foreach name {wns tns hold_wns hold_tns} value $unrepaired {
@@ -402,6 +415,7 @@ puts $summary "hold_tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_s
 puts $summary "setup_violations [sta::endpoint_violation_count max]"
 puts $summary "hold_violations [sta::endpoint_violation_count min]"
 puts $summary "hold_buffers $hold_buffers"
+puts $summary "cell_area_um2 [format %.0f [standard_cell_area]]"
 puts $summary "late_clock_pins [llength $late_pins]"
 foreach line $tree_balance {
   puts $summary $line

@@ -27,23 +27,40 @@ estimate_parasitics -global_routing
 set unrepaired [list [sta::worst_slack_cmd max] [sta::total_negative_slack_cmd max] [sta::worst_slack_cmd min] [sta::total_negative_slack_cmd min]]
 
 # repair on route parasitics
-# routed wires cost about 60 ps over the placement estimate, so setup and
-# hold are repaired again and the moved cells rerouted incrementally
+# routed wires cost about 60 ps over the placement estimate, so slew, setup
+# and hold are repaired again and the moved cells rerouted. the nets that
+# run along the tile row reach 800 ps of slew on the lower layers, which only
+# repair_design mends, since repair_timing leaves slew alone.
 if {![info exists groute_incremental] || $groute_incremental} {
   global_route -start_incremental
+  repair_design
   repair_timing -setup -skip_last_gasp
+  set cells_before [llength [[ord::get_db_block] getInsts]]
   repair_hold
+  set hold_buffers [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}]
   detailed_placement
   global_connect
   global_route -end_incremental -congestion_report_file $prefix\_congestion.rpt
 } else {
+  repair_design
   repair_timing -setup -skip_last_gasp
+  set cells_before [llength [[ord::get_db_block] getInsts]]
   repair_hold
+  set hold_buffers [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}]
   detailed_placement
   global_connect
   global_route -congestion_report_file $prefix\_congestion.rpt -verbose
 }
 estimate_parasitics -global_routing
+
+# standard cells only, taps and fill left out
+set area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && ![string match TAPCELL* [$master getName]] && ![string match FILLER* [$master getName]]} {
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
+  }
+}
 
 set summary [open $prefix\_summary.txt w]
 foreach name {wns tns hold_wns hold_tns} value $unrepaired {
@@ -55,6 +72,8 @@ puts $summary "hold_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd 
 puts $summary "hold_tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]"
 puts $summary "setup_violations [sta::endpoint_violation_count max]"
 puts $summary "hold_violations [sta::endpoint_violation_count min]"
+puts $summary "hold_buffers $hold_buffers"
+puts $summary "cell_area_um2 [format %.0f $area]"
 close $summary
 report_clock_skew -setup -digits 1 > $prefix\_skew.rpt
 report_clock_skew -hold -digits 1 >> $prefix\_skew.rpt

@@ -79,13 +79,32 @@ spots = [middle - logic // 2 - 2 * width - gap, middle - logic // 2 - width,
 for macro, spot, orient in zip(track, spots, ("MY", "MY", "R0", "R0")):
     place(macro, spot, core.yMin(), orient)
 
-# no standard cells under or between the tiles: drop the rows there
-band = row_y - um(settings["tile_halo"])
+# no standard cells under or between the tiles: drop the rows there, but keep
+# them in the margins beside tile 0 and tile 7, where the through-bus port
+# buffers belong. without them those buffers went to the strip, 140 um below
+# their ports and tile pins.
+halo = um(settings["tile_halo"])
+band = row_y - halo
+west_end = snap(tiles[0].getBBox().xMin() - halo)
+east_start = tiles[-1].getBBox().xMax() + halo
 removed = 0
+margin_rows = 0
 for row in list(block.getRows()):
-    if row.getBBox().yMax() > band:
-        odb.dbRow_destroy(row)
-        removed += 1
-print(f"top_macros: {removed} rows removed under the tile row")
+    box = row.getBBox()
+    if box.yMax() <= band:
+        continue
+    site = row.getSite()
+    width = site.getWidth()
+    east_start_site = box.xMin() + -(-(east_start - box.xMin()) // width) * width
+    spans = [(box.xMin(), (west_end - box.xMin()) // width),
+             (east_start_site, (box.xMax() - east_start_site) // width)]
+    name, orient = row.getName(), row.getOrient()
+    odb.dbRow_destroy(row)
+    removed += 1
+    for side, (x, sites) in zip(("west", "east"), spans):
+        if sites > 0:
+            odb.dbRow_create(block, f"{name}_{side}", site, x, box.yMin(), orient, "HORIZONTAL", sites, width)
+            margin_rows += 1
+print(f"top_macros: {removed} rows removed under the tile row, {margin_rows} kept in the margins")
 
 design.writeDb(database_path)

@@ -156,6 +156,17 @@ Commits name the tree that the run used.
      - 53,201
      - 8,319
      - :doc:`top_route`
+   * - top-g2
+     - top
+     - global route
+     - -80.4
+     - -440
+     - -5.6
+     - 0
+     - not routed
+     - ---
+     - 8,413
+     - :doc:`top_groute`
    * - bench-1
      - top
      - RTL bench

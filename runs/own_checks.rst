@@ -171,6 +171,41 @@ floorplan was sized for 52%, and placement repair added buffers and larger
 cells on top of it. ``make test-floorplan`` still accepts up to 15 points
 above the floorplan's target, so it passes on the same database.
 
+Results on the final databases
+------------------------------
+
+The same checks on the final databases of runs tile-r2 (after its ECO) and
+top-r1, with ``make check-scan-tile check-reset-tile check-vt-tile
+check-floorplan`` and ``make check-scan-top check-reset-top check-vt-top``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan, tile
+     - pass: chain 0 of 3,558 flops, chain 1 of 3,559, each pattern out after
+       exactly that many shifts
+   * - scan, top
+     - pass: all 24 chains, 3,976 or 3,977 flops on chains 0 to 15 (the
+       tiles' and the top's), 537 or 536 on the receive chains 16 to 23; the
+       net naming fault found on the placed top is gone
+   * - reset, tile
+     - pass in the netlist and in the RTL
+   * - reset, top
+     - pass in the netlist and in the RTL; ``link_valid``, ``hit_out_valid``
+       and ``lost_sectors`` known from the release
+   * - SLVT share, tile
+     - pass: 572 of 79,779 logic cells (0.7%)
+   * - SLVT share, top
+     - pass: 938 of 53,201 logic cells (1.8%), tiles not included
+   * - tile floorplan
+     - fail: utilization 63.1% against 50% to 56%, die 105.624 um by
+       157.410 um, aspect 1.490
+
+The tile's utilization grew from 57.5% placed to 63.1% routed with the hold
+buffers of global route (5,710) and the clock tree.
+
 Bad inputs
 ----------
 

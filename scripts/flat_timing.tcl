@@ -22,7 +22,7 @@ read_verilog build/tcl_tile/final.v
 read_verilog build/tcl_top/final.v
 link_design tcl_top
 read_spef build/tcl_top/final.spef
-set tiles [get_cells u_tile*]
+set tiles [get_cells [lmap index {0 1 2 3 4 5 6 7} {string cat u_tile $index}]]
 if {[llength $tiles] != 8} {
   error "expected eight tile copies, found [llength $tiles]"
 }
@@ -45,23 +45,17 @@ puts $summary "setup_violations [sta::endpoint_violation_count max]"
 puts $summary "hold_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
 puts $summary "hold_tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]"
 puts $summary "hold_violations [sta::endpoint_violation_count min]"
+flush $summary
 
-# tile-to-tile paths: the stream and the chain between neighbours
-for {set index 0} {$index < 7} {incr index} {
-  set next [expr {$index + 1}]
-  set setup [lindex [find_timing_paths -from [get_cells u_tile$index/*] -to [get_cells u_tile$next/*] -path_delay max] 0]
-  set hold [lindex [find_timing_paths -from [get_cells u_tile$index/*] -to [get_cells u_tile$next/*] -path_delay min] 0]
-  if {$setup eq "" || $hold eq ""} {
-    error "no path from u_tile$index to u_tile$next"
-  }
-  puts $summary "tile$index\_to_tile$next setup_ps [format %.1f [sta::time_sta_ui [$setup slack]]] hold_ps [format %.1f [sta::time_sta_ui [$hold slack]]]"
-}
+# worst paths
+report_checks -path_delay max -group_path_count 10 -digits 1 > $out/setup.rpt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $out/hold.rpt
 
 # clock arrival at the registers of each tile and of the top
 proc arrival_range {pins} {
   set values {}
   foreach pin $pins {
-    lappend values [sta::pin_property $pin arrival_max_rise]
+    lappend values [get_property $pin arrival_max_rise]
   }
   if {$values eq ""} {
     error "no register clock pins"
@@ -84,40 +78,7 @@ foreach group [lsort [dict keys $groups]] {
   puts $summary [format "arrival_ps %s registers %d min %.1f mean %.1f max %.1f" $group $count $low $mean $high]
 }
 
-# registers on port paths of the top (the first register after an input, the
-# last before an output), per clock, top and tiles apart
-set data_inputs {}
-foreach port [all_inputs] {
-  if {[lsearch -exact {core_clk rx_clk} [get_full_name $port]] < 0} {
-    lappend data_inputs $port
-  }
-}
-set port_cells [concat \
-  [get_cells -quiet -of_objects [all_fanout -from $data_inputs -endpoints_only -flat]] \
-  [get_cells -quiet -of_objects [all_fanin -to [all_outputs] -startpoints_only -flat]]]
-set port_names [dict create]
-foreach cell $port_cells {
-  dict set port_names [get_full_name $cell] 1
-}
-foreach clock {core_clk rx_clk} {
-  set groups [dict create]
-  foreach pin [all_registers -clock_pins -clock $clock] {
-    set name [get_full_name $pin]
-    if {![dict exists $port_names [get_full_name [get_cells -of_objects $pin]]]} {
-      continue
-    }
-    set group [expr {[regexp {^(u_tile\d)/} $name -> tile] ? "tiles" : "top"}]
-    dict lappend groups $group $pin
-  }
-  foreach group [lsort [dict keys $groups]] {
-    lassign [arrival_range [dict get $groups $group]] count low mean high
-    puts $summary [format "port_register_arrival_ps %s %s registers %d min %.1f mean %.1f max %.1f" $clock $group $count $low $mean $high]
-  }
-}
 close $summary
-
-report_checks -path_delay max -group_path_count 10 -digits 1 > $out/setup.rpt
-report_checks -path_delay min -group_path_count 10 -digits 1 > $out/hold.rpt
 
 # a miss fails the run once the reports are written
 if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {

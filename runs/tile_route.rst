@@ -146,7 +146,9 @@ extracts it, lists each driver of a net with a data pin over the limit at SS
 and checks its SLVT twin in the same session. The flavours of a cell share one
 layout apart from the threshold implant, so the swap moves no cell and changes
 no wire. The swaps are then made on the routed database as the router wrote
-it, and the fill stage follows.
+it, and the fill stage follows. The stage's own stops (no SLVT twin, a pin
+still over its limit, a negative slack after the swap) were not exercised,
+since none of them arose.
 
 ::
 

@@ -73,8 +73,16 @@ buffer then takes 310 ps. The sign-off run, which times the tile by its view,
 read this path 104 ps better. The worst hold paths are those of the sign-off
 run: the writeback registers into the cluster-table SRAM's write pins
 (-56.6 ps at FF) and receive FIFO entries at up to -34 ps. None of the ten
-worst hold paths of any session ends inside a tile; how many of the 2,060
-endpoints at FF do was not counted.
+worst hold paths of any session ends inside a tile, but a separate session at
+FF (func, ``find_timing_paths`` over every endpoint with a hold slack of 0 or
+less) counted 400 of 2,061 inside the tiles. The worst are tile 4's
+registers behind its west ports, at -24.7 ps (``u_tile4/clu_out_data[151]_reg``,
+``hit_out_data[138]_reg`` and ``hit_out_data[64]_reg``), which take the chain
+and the through-bus from tile 3. Tile 3's registers see the clock 40 ps
+before tile 4's (the table below), while the tile alone holds only 0.4 ps of
+hold slack at FF. The tiles' clock pins must lie closer together than the
+36 ps that the top's tree left them, or the tile needs hold margin at those
+ports.
 
 Clock arrival at the registers, mean (min to max), in ps:
 

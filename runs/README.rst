@@ -167,6 +167,17 @@ Commits name the tree that the run used.
      - ---
      - 8,413
      - :doc:`top_groute`
+   * - top-r2
+     - top
+     - detailed route, flow's final report
+     - -62.3
+     - -312
+     - -52.7 (FF)
+     - 0
+     - not run
+     - ---
+     - ---
+     - :doc:`top_groute`
    * - bench-1
      - top
      - RTL bench

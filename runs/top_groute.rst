@@ -3,7 +3,7 @@ Top global route
 
 Run top-g2 (commit 45ac855, four threads) took the top of run top-r1 back to
 its floorplan with two changes, and was judged at the clock tree and global
-route. It was not routed in detail in this record.
+route. Its database was then routed as run top-r2.
 
 The floorplan script had removed every row above the south strip, the 21.6 um
 margins beside tile 0 and tile 7 included, so the through-bus port buffers
@@ -113,5 +113,37 @@ Tried and not kept, each judged at global route unless stated:
    * - ``clock_tree_synthesis -balance_levels``
      - obsolete (CTS-0132), no change
 
-Hold at FF, detailed routing and the sign-off command were not run on top-g2
-in this record.
+Run top-r2
+----------
+
+The global-route database of top-g2 was routed in detail (eight threads,
+60 minutes, no violation after the sixth stubborn-tiles pass) and filled, and
+the flow's final report read the extracted layout at SS and FF. The sign-off
+command, GDS, drop analysis and flat timing were not run on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - flow's final report, extracted
+     - top-r1
+     - top-r2
+   * - setup WNS, TNS (SS)
+     - -121.7 ps, -530 ps
+     - -62.3 ps, -312 ps
+   * - setup endpoints
+     - 28
+     - 22
+   * - hold WNS, TNS
+     - -56.6 ps, -19,533 ps
+     - -52.7 ps, -20,397 ps
+   * - hold endpoints
+     - 1,659
+     - 1,937
+   * - slew violations
+     - 227
+     - 79
+
+Setup and slew improve, and hold at the SRAM write pins stays as it was,
+since neither change touched the SRAM clocks. An earlier attempt at this
+route was killed by the kernel for lack of memory while three flat-timing
+sessions and a sign-off run shared the machine.

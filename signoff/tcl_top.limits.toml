@@ -71,3 +71,8 @@ max = 64
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 200
+
+# outline at RTL freeze: eight tiles in a row with channels of at most 10 um, and the south strip
+[[goal]]
+figure = "die_area_um2"
+max = 225000

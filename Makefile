@@ -70,7 +70,7 @@ test-early: test-flow
 	signoff run signoff/tcl_top.toml --early build/tcl_top/synth.v -j $(JOBS) --out $(CI_OUT)/tcl_top_early
 
 test-floorplan: test-flow
-	openroad -python -exit scripts/check_floorplan.py tcl_tile build/tcl_tile/place.odb
+	openroad -python -exit scripts/check_floorplan.py tcl_tile build/tcl_tile/place.odb --utilization 50.5 53.5 --aspect 1.4 1.6
 
 # flat timing of both levels' final netlists, every mode and corner
 FLAT_OUT := build/flat
@@ -117,5 +117,7 @@ check-vt-tile:
 check-vt-top:
 	openroad -no_splash -python -exit scripts/check_vt.py $(TOP_DB)
 
+# utilization is judged after placement and its repair, before the tree
 check-floorplan:
-	openroad -no_splash -python -exit scripts/check_floorplan.py tcl_tile $(TILE_DB) --utilization 50 56 --aspect 1.4 1.6
+	openroad -no_splash -python -exit scripts/check_floorplan.py tcl_tile build/tcl_tile/place.odb --utilization 50.5 53.5 --aspect 1.4 1.6
+	openroad -no_splash -python -exit scripts/check_floorplan.py tcl_tile $(TILE_DB) --aspect 1.4 1.6

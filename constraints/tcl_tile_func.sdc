@@ -33,20 +33,24 @@ set_load 4 [all_outputs]
 # top's south strip, at most about 200 um of wire away (clock to output 60 ps,
 # wire 130 ps, fanout buffers 40 ps, margin), so they get 400 ps each way. the
 # reset comes from one top register that spans the whole row and gets 450 ps.
+#
+# for hold, neighbouring tiles' clock pins may lie 10 ps apart. each tile holds
+# its east outputs until 20 ps after its mean clock arrival, so a west input
+# changes no earlier than 10 ps after this tile's mean.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 set stream_inputs [get_ports {clu_in_* sum_in_*}]
 set stream_outputs [get_ports {clu_out_* sum_out_*}]
 set_input_delay {*}$outside -max 200 $stream_inputs
-set_input_delay {*}$outside -min 0 $stream_inputs
+set_input_delay {*}$outside -min 10 $stream_inputs
 set_output_delay {*}$outside -max 780 $stream_outputs
-set_output_delay {*}$outside -min 0 $stream_outputs
+set_output_delay {*}$outside -min -20 $stream_outputs
 
 set_input_delay {*}$outside -max 550 [get_ports hit_in_*]
-set_input_delay {*}$outside -min 0 [get_ports hit_in_*]
+set_input_delay {*}$outside -min 10 [get_ports hit_in_*]
 set_output_delay {*}$outside -max 550 [get_ports hit_out_*]
-set_output_delay {*}$outside -min 0 [get_ports hit_out_*]
+set_output_delay {*}$outside -min -20 [get_ports hit_out_*]
 
 set south_inputs [get_ports {load_* res_read res_set res_pair* tile_index* scan_en scan_in*}]
 set south_outputs [get_ports {res_data* scan_out*}]

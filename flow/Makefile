@@ -180,11 +180,11 @@ $(TOP)/grid.hash: FORCE $(TOP)/floorplan.odb grid_top.tcl $(FLOW_COMMON) $(TOP_S
 $(TOP)/grid.odb: $(TOP)/grid.hash
 	$(call run,tcl_top,grid,$(openroad) flow/grid_top.tcl)
 
-$(TOP)/global_place.hash: FORCE $(TOP)/grid.odb global_place.tcl scan_stitch_top.py gate.tcl $(FLOW_COMMON) $(TOP_SETTINGS) $(TOP_SDC)
+$(TOP)/global_place.hash: FORCE $(TOP)/grid.odb global_place.tcl scan_stitch.py gate.tcl $(FLOW_COMMON) $(TOP_SETTINGS) $(TOP_SDC)
 	$(hash)
 $(TOP)/global_place.odb: $(TOP)/global_place.hash
 	$(call run,tcl_top,global_place,$(openroad) flow/global_place.tcl)
-	$(call run,tcl_top,scan_stitch,$(python) flow/scan_stitch_top.py build/tcl_top/global_place.odb tcl_top)
+	$(call run,tcl_top,scan_stitch,$(python) flow/scan_stitch.py build/tcl_top/global_place.odb tcl_top)
 	$(call run,tcl_top,gate,$(openroad) flow/gate.tcl)
 	@! grep -E 'WARNING STA-[0-9]+\].* not found' $(TOP)/logs/gate.log
 

@@ -70,6 +70,9 @@ def clock_domain(flop):
     return None
 
 
+first_stage = re.compile(r"first_stage|u_\w*reset\w*\.stage\[0\]")
+
+
 def order(flops, start_x, end_x):
     # upright stripes, walked up and down in turn; an even count ends at the south edge again
     width = max(center(flop)[0] for flop in flops) - min(center(flop)[0] for flop in flops)
@@ -81,8 +84,8 @@ def order(flops, start_x, end_x):
         part = by_x[stripe * len(by_x) // stripes:(stripe + 1) * len(by_x) // stripes]
         part.sort(key=lambda flop: (center(flop)[1], center(flop)[0]), reverse=stripe % 2 == 1)
         walk.extend(part)
-    # a chain never ends on the first stage of a synchronizer
-    while len(walk) > 1 and "first_stage" in walk[-1].getName():
+    # a chain never ends on the first stage of a synchronizer, data or reset
+    while len(walk) > 1 and first_stage.search(walk[-1].getName().replace("\\", "")):
         walk.insert(len(walk) // 2, walk.pop())
     return walk
 
@@ -129,12 +132,20 @@ for entry in settings["scan_chains_per_clock"].split(";"):
     members = [flop for flop in scan_flops if clock_domain(flop) == clock]
     if lane_pattern.pattern != "^$" and clock != settings["clock_port"]:
         # one chain for each receive lane
+        # flops of no lane (the domain's reset synchronizers) join the
+        # shortest chain, which the ordering walks by location like the rest
         groups = [[] for _ in range(count)]
+        shared = []
         for flop in members:
             match = lane_pattern.search(flop.getName().replace("\\", ""))
             if match is None:
-                sys.exit(f"scan_stitch: {flop.getName()} on {clock} belongs to no lane")
-            groups[int(match.group(1))].append(flop)
+                shared.append(flop)
+            else:
+                groups[int(match.group(1))].append(flop)
+        for flop in shared:
+            shortest = min(range(count), key=lambda index: len(groups[index]))
+            groups[shortest].append(flop)
+            print(f"scan_stitch: {flop.getName()} on {clock} belongs to no lane and joins lane chain {shortest}")
     else:
         by_x = sorted(members, key=lambda flop: center(flop)[0])
         groups = [by_x[index * len(by_x) // count:(index + 1) * len(by_x) // count] for index in range(count)]

@@ -29,35 +29,36 @@ stage = "layout"
 reason = "scan flip-flops are swapped in and stitched by location after synthesis"
 
 # port budgets of the tile, derived from the tile-to-tile paths in the specification
+# (minimums from the 10 ps allowed between neighbouring tiles' clock pins)
 [[timing.port]]
 name = "clu_in_*"
 modes = ["func"]
-input_ns = [0.0, 0.2]
+input_ns = [0.01, 0.2]
 
 [[timing.port]]
 name = "sum_in_*"
 modes = ["func"]
-input_ns = [0.0, 0.2]
+input_ns = [0.01, 0.2]
 
 [[timing.port]]
 name = "clu_out_*"
 modes = ["func"]
-output_ns = [0.0, 0.78]
+output_ns = [-0.02, 0.78]
 
 [[timing.port]]
 name = "sum_out_*"
 modes = ["func"]
-output_ns = [0.0, 0.78]
+output_ns = [-0.02, 0.78]
 
 [[timing.port]]
 name = "hit_in_*"
 modes = ["func"]
-input_ns = [0.0, 0.55]
+input_ns = [0.01, 0.55]
 
 [[timing.port]]
 name = "hit_out_*"
 modes = ["func"]
-output_ns = [0.0, 0.55]
+output_ns = [-0.02, 0.55]
 
 [[timing.port]]
 name = "load_*"

@@ -5,10 +5,12 @@ set macros {}
 # floorplan
 set utilization 52
 set aspect 1.5
-# 8,350 um2 of cells after the scan swap at 52% need a core of 16,060 um2,
-# which is 103.464 um (1916 sites) wide and 155.25 um (575 rows) tall
-set die_width 105.624
-set die_height 157.41
+# utilization counts cells and taps over the core after placement and its
+# repair, before the tree. tile-r2 placed 9,236 um2 of them (57.5% of a
+# 16,063 um2 core), so 52% needs 17,762 um2 of core: 2008 sites (108.432 um)
+# by 606 rows (163.62 um), a die of 110.592 x 165.78 um (18,334 um2, 1.499)
+set die_width 110.592
+set die_height 165.78
 set core_margin 1.08
 set macro_halo 2.0
 

@@ -72,9 +72,18 @@ def pin_of(term):
 # outline
 die_width, die_height = microns(die.dx()), microns(die.dy())
 core_width, core_height = microns(core.dx()), microns(core.dy())
-if abs(die_width - float(settings["die_width"])) > 0.001 or abs(die_height - float(settings["die_height"])) > 0.001:
+if "tile_row_x" in settings:
+    # a top's die follows its tile's abstract
+    tile_master = block.findInst("u_tile0").getMaster()
+    margin_top = float(settings["core_margin"].split()[3])
+    expected_width = (2 * float(settings["tile_row_x"]) + 8 * microns(tile_master.getWidth())
+                      + 7 * float(settings["tile_channel"]))
+    expected_height = float(settings["tile_row_y"]) + microns(tile_master.getHeight()) + margin_top
+else:
+    expected_width, expected_height = float(settings["die_width"]), float(settings["die_height"])
+if abs(die_width - expected_width) > 0.001 or abs(die_height - expected_height) > 0.001:
     fail(f"die is {die_width:.3f} x {die_height:.3f} um, settings give "
-         f"{settings['die_width']} x {settings['die_height']} um")
+         f"{expected_width:.3f} x {expected_height:.3f} um")
 aspect = die_height / die_width
 if "aspect" in settings:
     core_aspect = core_height / core_width

@@ -4,15 +4,12 @@ set macros {fakeram7_128x64 fakeregfile_128x64}
 set blocks {tcl_tile}
 
 # floorplan
-# the row is eight 105.624 um tiles and seven 7.992 um channels, 900.936 um,
-# with a 21.6 um margin at each end. the margins hold rows for the through-bus
-# port buffers beside tile 0 and tile 7, and the 364 stream and sum wires that
-# turn up into tile 0 and down out of tile 7 (about 46 vertical tracks a um on
-# M3, M5 and M7 after derating, so 8 um at full use). the south strip is 45.36
-# um tall and holds the SRAMs (at most 33.6 um) with the top logic above and
-# beside them.
-set die_width 944.136
-set die_height 213.57
+# the row is eight tiles and seven 7.992 um channels with a 21.6 um margin at
+# each end. the margins hold rows for the through-bus port buffers beside
+# tile 0 and tile 7, and the 364 stream and sum wires that turn up into tile 0
+# and down out of tile 7 (about 46 vertical tracks a um on M3, M5 and M7 after
+# derating, so 8 um at full use). the south strip is 45.36 um tall and holds
+# the SRAMs (at most 33.6 um) with the top logic above and beside them.
 set core_margin {1.08 4.32 1.08 4.32}
 set tile_row_x 21.6
 set utilization_max 40
@@ -21,6 +18,13 @@ set tile_channel 7.992
 set tile_halo 2.0
 set macro_halo 2.0
 set macro_gap 12.0
+
+# the die follows the tile's abstract, with the row flush with the core's top
+set tile_lef [open build/tcl_tile/views/tcl_tile.lef]
+regexp {SIZE ([0-9.]+) BY ([0-9.]+)} [read $tile_lef] -> tile_width tile_height
+close $tile_lef
+set die_width [expr {2 * $tile_row_x + 8 * $tile_width + 7 * $tile_channel}]
+set die_height [expr {$tile_row_y + $tile_height + [lindex $core_margin 3]}]
 set macro_orient {u_tile\d R0 u_cluster_table\.g_column\[\d\]\.u_sram\.u_macro MY u_track_table\.g_macro\[[01]\]\.u_sram\.u_macro MY u_track_table\.g_macro\[[23]\]\.u_sram\.u_macro R0}
 
 # pins

@@ -54,6 +54,14 @@ is 4. At C = 4 one cluster lane feeds one column and a full sector's two passes
 take 2 x 32 = 64 cycles, the time in which the receive lanes deliver one full
 sector.
 
+Neighbouring tiles exchange the cluster stream, the chain sums and the
+through-bus from register to register, so their clock pins must see
+``core_clk`` within 10 ps of each other at every corner. Each tile holds its
+east outputs until 20 ps after its mean register clock arrival, and its west
+inputs are timed for hold with a minimum input delay of 10 ps, which covers
+that skew. The top's port registers are balanced to the tiles' mean register
+arrival in the same way.
+
 Data flow
 ---------
 
@@ -416,15 +424,23 @@ to 944.136 um when the margins at the ends of the tile row were widened to
 Floorplan
 ---------
 
-The tile outline follows from its first synthesis at 52% utilization and
-1.5 tall to 1 wide: 8,350 um2 of cells after the scan swap need a core of
-16,060 um2, so the die is 105.6 um wide and 157.4 um tall, against the
-planned 75 um by 112 um. The stream, sum and through-bus ports sit on the west
+Utilization is the area of the standard cells and taps over the core area,
+measured after placement and its repair and before the clock tree. The tile
+is held at 52% and 1.5 tall to 1 wide. Run tile-r2 placed 9,236 um2 of cells
+and taps (57.5% of its 16,063 um2 core, since its outline had come from the
+synthesized area), so 52% needs 17,762 um2 of core. That is 2,008 sites
+(108.432 um) by 606 rows (163.62 um), and with 1.08 um margins a die of
+110.592 um by 165.78 um (18,334 um2, 1.499 tall to wide).
+``scripts/check_floorplan.py`` holds the placed tile to 50.5% to 53.5%.
+The stream, sum and through-bus ports sit on the west
 and east edges at identical offsets on M4 and M6, so that each faces its
 neighbour across the channel, and the load, result, scan, clock and reset
 ports sit on the south edge on M3 and M5. Tile signals use M2 to M6.
 
-The top die is 944.1 um by 213.6 um. The eight tiles stand in one row along
+The top takes its die from the tile's abstract by query: eight tiles with
+7.99 um channels and a 21.6 um margin at each end, over a 51.84 um strip and
+a 4.32 um margin at the north edge. With the tile of tile-r3 that is 983.9 um
+by 221.9 um (218,362 um2). The eight tiles stand in one row along
 the north edge, tile 0 at the west, with 7.99 um channels and a 21.6 um margin
 at each end. Each margin carries the 364 stream and sum wires that turn into
 tile 0 or out of tile 7, which take about 8 um of M3, M5 and M7 at 46 tracks a

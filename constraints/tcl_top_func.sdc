@@ -89,3 +89,14 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_cloc
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_clk]
 set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk]
+
+# receive FIFO entries
+# an entry and the write pointer that covers it change on one rx_clk edge. the
+# pointer reaches the first synchronizer stage no earlier than that edge, the
+# second stage one core cycle later, and the unpacker takes the entry through
+# the read multiplexer at the following core edge, so the entry has two core
+# periods to settle. 200 ps of the 2,000 are kept for the clock latencies that
+# the bound ignores (the entries sit behind clock gates, the synchronizers and
+# the unpacker on the register tree).
+set fifo_entries [get_cells -hierarchical {g_lane*.u_fifo.g_entry*.entry_word*}]
+set_max_delay 1800 -ignore_clock_latency -from $fifo_entries -to [get_clocks core_clk]

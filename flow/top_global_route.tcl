@@ -21,6 +21,16 @@ if {![info exists groute_adjustment]} {
 }
 set_global_routing_layer_adjustment [join $routing_layers -] $groute_adjustment
 
+# long nets buffered by distance before routing
+# routed wires detour around the tiles and the SRAMs, so nets that met the
+# slew limit by the placement estimate missed it once routed (227 pins in
+# top-r1, 79 in top-r2). repeaters every 120 um and a 20% slew margin leave
+# room for the detours.
+estimate_parasitics -placement
+repair_design -max_wire_length 120 -slew_margin 20 -cap_margin 20
+detailed_placement
+global_connect
+
 set prefix $out/reports/groute
 global_route -congestion_report_file $prefix\_congestion.rpt -verbose
 estimate_parasitics -global_routing
@@ -30,7 +40,9 @@ set unrepaired [list [sta::worst_slack_cmd max] [sta::total_negative_slack_cmd m
 # routed wires cost about 60 ps over the placement estimate, so slew, setup
 # and hold are repaired again and the moved cells rerouted. the nets that
 # run along the tile row reach 800 ps of slew on the lower layers, which only
-# repair_design mends, since repair_timing leaves slew alone.
+# repair_design mends, since repair_timing leaves slew alone. incremental
+# rerouting stops on GRT-0229 with a usage of 65535 on one edge, an unsigned
+# underflow in the router's usage update, so the top reroutes in full.
 if {![info exists groute_incremental] || $groute_incremental} {
   global_route -start_incremental
   repair_design
@@ -42,7 +54,7 @@ if {![info exists groute_incremental] || $groute_incremental} {
   global_connect
   global_route -end_incremental -congestion_report_file $prefix\_congestion.rpt
 } else {
-  repair_design
+  repair_design -slew_margin 20 -cap_margin 20
   repair_timing -setup -skip_last_gasp
   set cells_before [llength [[ord::get_db_block] getInsts]]
   repair_hold

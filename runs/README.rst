@@ -224,5 +224,6 @@ Commits name the tree that the run used.
      - :doc:`reset_storage`
 
 First synthesis and the column count are recorded in :doc:`first_synthesis`,
-and the project's own checks, their results and their bad inputs in
-:doc:`own_checks`.
+the project's own checks, their results and their bad inputs in
+:doc:`own_checks`, and the tile ECO stage's stops, each fired on a bad copy of
+tile-r2, in :doc:`tile_eco_stops`.

@@ -29,18 +29,20 @@ signoff: layout
 	$(MAKE) flat-timing
 	$(MAKE) own-checks
 
-# hand-off views of both levels
+# hand-off views of both levels: stream, gate netlist, abstract, Liberty and
+# SPEF per corner, SDC per mode
 VIEWS_OUT := build/views
+corner_views = $(foreach corner,SS TT FF,build/$(1)/views/$(1)_$(corner).lib build/$(1)/views/$(1)_$(corner).spef)
 views: layout
+	$(MAKE) -C flow top-views
 	mkdir -p $(VIEWS_OUT)
 	cp build/tcl_tile/final.gds $(VIEWS_OUT)/tcl_tile.gds
-	cp build/tcl_tile/views/tcl_tile.lef build/tcl_tile/views/tcl_tile_SS.lib build/tcl_tile/views/tcl_tile_TT.lib build/tcl_tile/views/tcl_tile_FF.lib $(VIEWS_OUT)/
 	cp build/tcl_tile/final.v $(VIEWS_OUT)/tcl_tile.v
-	cp build/tcl_tile/final.spef $(VIEWS_OUT)/tcl_tile.spef
+	cp build/tcl_tile/views/tcl_tile.lef $(call corner_views,tcl_tile) $(VIEWS_OUT)/
 	cp constraints/tcl_tile_func.sdc constraints/tcl_tile_shift.sdc $(VIEWS_OUT)/
 	cp build/tcl_top/final.gds $(VIEWS_OUT)/tcl_top.gds
 	cp build/tcl_top/final.v $(VIEWS_OUT)/tcl_top.v
-	cp build/tcl_top/final.spef $(VIEWS_OUT)/tcl_top.spef
+	cp build/tcl_top/views/tcl_top.lef $(call corner_views,tcl_top) $(VIEWS_OUT)/
 	cp constraints/tcl_top_func.sdc constraints/tcl_top_shift.sdc $(VIEWS_OUT)/
 	ls -l $(VIEWS_OUT)
 

@@ -24,7 +24,11 @@ set_timing_derate -early 1.10 -cell_check $sram_cells
 set_timing_derate -late 1.10 -cell_check $sram_cells
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+# the timing views are written without drivers, because write_timing_model
+# would add the clock drivers' delay to every arc
+if {![info exists ::env(TIMING_VIEW)]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 set_load 10 [get_ports {hit_out_* link_valid link_data*}]
 

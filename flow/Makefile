@@ -208,7 +208,7 @@ $(TOP)/reports/place_summary.txt: $(TOP)/report_place.hash
 top-check: $(TOP)/place.odb
 	cd $(ROOT) && $(python) scripts/check_floorplan.py tcl_top build/tcl_top/place.odb
 
-.PHONY: top-cts top-groute top-route top-gds top-bumps top-final
+.PHONY: top-cts top-groute top-route top-gds top-bumps top-final top-views
 top-cts: $(TOP)/cts.odb
 top-groute: $(TOP)/groute.odb
 top-route: $(TOP)/final.odb
@@ -265,5 +265,14 @@ $(TOP)/reports/final_summary.txt: $(TOP)/final_report.hash
 	$(call run,tcl_top,final_ir,$(openroad) flow/top_ir.tcl)
 	@grep -E "Worstcase|Average|Supply voltage|Net  " $(TOP)/logs/final_ir.log | tee $(TOP)/reports/final_ir_summary.txt
 	@cat $@
+
+# hand-off views of the routed top, one corner a session as for the tile
+TOP_LIBS := $(foreach corner,SS TT FF,$(TOP)/views/tcl_top_$(corner).lib)
+top-views: $(TOP_LIBS)
+$(TOP)/views.hash: FORCE $(TOP)/final.odb $(TILE_VIEWS) views.tcl extract.tcl $(FLOW_COMMON) $(TOP_SETTINGS) $(TOP_SDC)
+	$(hash)
+$(TOP)/views/tcl_top_%.lib: $(TOP)/views.hash
+	$(call run,tcl_top,views_$*,env CORNER=$* VIEW_SOURCE=final $(openroad) flow/views.tcl)
+$(TOP)/views/tcl_top.lef: $(TOP)/views/tcl_top_SS.lib
 
 FORCE:

@@ -310,6 +310,11 @@ module tcl_tb;
   int idle_cycles;
   int tail_cycles;
 
+  // the schedule's latency of a full sector with the array free. a pass that
+  // starts a cycle late still links every sector correctly and shows only
+  // here, so a stage added on the latency path must raise this figure.
+  localparam int SCHEDULE_LATENCY = 192;
+
   task automatic take_word(input logic [63:0] word);
     int first_candidate;
     int kept;
@@ -403,6 +408,11 @@ module tcl_tb;
               - (withheld_cycles - withheld_at_line[int'(sector_table[expected_sector[match]][87:56])]);
     if (expected_timed[match] && latency > latency_worst) begin
       latency_worst = latency;
+    end
+    if (expected_timed[match] && latency > SCHEDULE_LATENCY) begin
+      fail($sformatf("sector %0d linked %0d cycles after its last word, above the schedule's %0d",
+                     expected_sector[match], latency, SCHEDULE_LATENCY));
+      return;
     end
     received_words = 0;
     candidates = 0;

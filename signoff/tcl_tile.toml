@@ -22,6 +22,14 @@ model = ["rtl/macro/fakeram7_128x64.sv"]
 name = "fakeregfile_128x64"
 model = ["rtl/macro/fakeregfile_128x64.sv"]
 
+# the tile's own bench checks the stream, sum and through-bus ports in every
+# cycle across resets, which the top's bench does not see
+[[extra_bench]]
+top = "tcl_tile_tb"
+files = ["tb/tcl_tile_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+seed=1", "+seed=2"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

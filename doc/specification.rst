@@ -141,6 +141,27 @@ Word pairs on the load bus take two cycles to the register set: the first
 unpacks the records, the second looks up the class window and weight and forms
 weight times time. A pair at T is used by groups from T+4.
 
+The unpack registers change only when the tile captures a pair, which also
+sets ``word_valid``. The top never sends a pair on an edge at which the tile
+samples its reset, because the tile's reset is one register behind that of the
+load sequencer, which clears ``load_valid`` first. Writing a register set again from them in a later cycle therefore
+stores the same values. Two enables of ``tcl_tile_load`` can be held at 1 with
+no effect at any port, and their sign-off mutants cannot be caught.
+
+- With ``word_valid`` held in ``config_stage``, the last configuration pair is
+  written again, unchanged, until the next capture.
+- With ``track_stage`` held in ``track_write``, a configuration pair also
+  writes tracks of the set being loaded. The same load overwrites them in a
+  tile that holds tracks, and the track count marks them invalid in every
+  other tile.
+
+The tile also has a bench of its own, ``tb/tcl_tile_tb.sv``, run with two
+seeds. It drives random groups, sums, through-bus words and resets, with
+every column of a pass-1 group empty, and checks in every cycle that the
+stream and through-bus ports repeat their inputs one cycle later and that the
+tile adds 0 to the sums, in reset as well. The top's bench cannot see these
+ports while no group is valid.
+
 Top units
 ---------
 
@@ -235,6 +256,10 @@ follows pass 1 directly. The constraints on the start cycle S of pass 1 are:
   track;
 - the sector has been accepted;
 - the array is free: the previous sector's pass 2 has ended.
+
+Pass 1 begins in the first cycle that meets all three. A start one cycle later
+still links every sector correctly and shows only in the latency, so the bench
+fails any timed sector whose latency exceeds the figure derived under Latency.
 
 The load of a sector begins as soon as its four track packets are whole and
 agree, before the cluster lanes have finished. This matters because the

@@ -222,6 +222,17 @@ Commits name the tree that the run used.
      - 42,578
      - ---
      - :doc:`reset_storage`
+   * - bench-5
+     - top and tile
+     - RTL bench and mutants
+     - ---
+     - ---
+     - ---
+     - ---
+     - ---
+     - ---
+     - ---
+     - :doc:`mutants`
 
 First synthesis and the column count are recorded in :doc:`first_synthesis`,
 and the project's own checks, their results and their bad inputs in

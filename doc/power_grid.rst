@@ -50,21 +50,68 @@ Layers
    * - M8
      - top
      - horizontal
-     - 1.6
-     - 25.92
-     - carries the current between bump columns
+     - 2.0
+     - 6.25
+     - spreads the bump current along the strip and the tile row
    * - M9
      - top
      - vertical
-     - 1.6
-     - 25.92
-     - takes the bumps; two pairs of straps run under each 50 um bump column
+     - 2.0
+     - 6.25
+     - takes the bumps; eight pairs to a bump pitch, one centred under each
+       column
+   * - M5, M6, M7 over each SRAM
+     - top
+     - vertical, horizontal, vertical
+     - 0.12, 0.288, 0.544
+     - 1.08, 2.16, 2.16
+     - join the SRAM's M4 supply rails to M8
 
 M6 to M7 vias use a cut pitch of 0.078 um and M8 to M9 vias 0.114 um, because
 the generator's default arrays break the via spacing rules on those layers.
-The platform gives M8 and M9 no resistance, so the top's drop analysis in the
-flow needs them set to the extraction rules' figures (set_layer_rc 8.4e-3 and
-8.9e-3).
+
+M8 and M9 carry no signals, so their straps take the widest pair that the
+rules allow. A strap is at most 2 um wide, and straps of 1 um or more need
+1 um of spacing along their run, so a pair of 2 um straps with 1 um gaps fills
+6 um. The pitch of 6.25 um divides the 50 um bump pitch, so every column of
+bumps sees the same straps, and each 16 um pad covers two or three straps of
+its own net. Each net then covers 32% of both layers, a sheet resistance of
+1.25 ohm per square against 6.3 for the 1.6 um straps at 25 um that the first
+top used. Each crossing of M8 and M9 holds an array of about 17 by 17 cuts.
+
+An SRAM draws up to 9.6 mW (13.7 mA, the cluster table's with the 4 mW
+allowance),
+which enters over its 44 VSS and 44 VDD rails on M4. Its own M5 straps at
+1.08 um cross each rail eight times, and M6 and M7 straps at 2.16 um lift the
+current to M8 inside the macro's outline. Over one cluster-table SRAM that
+gives these arrays on VSS, against the strip's grid alone in run top-r1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - vias over one SRAM, VSS
+     - M4 to M5
+     - M5 to M6
+     - M6 to M7
+     - M7 to M8
+     - M8 to M9
+   * - strip grid alone (top-r1)
+     - 44 (88 cuts)
+     - 6 (12)
+     - 6 (168)
+     - 2 (294)
+     - none
+   * - with the SRAM grid
+     - 352 (704)
+     - 128 (256)
+     - 64 (1,792)
+     - 24 (4,368)
+     - 6 (1,836)
+
+The platform gives M8 and M9 no resistance, so the flow's drop analysis
+(``flow/top_ir.tcl``) gives them M7's 0.401 ohm per square, the figure that
+the sign-off command takes. It sets the tiles and SRAMs to the power that the
+sign-off command counts, and runs on the placed top as well as the routed one.
 
 Tile
 ----
@@ -110,8 +157,8 @@ Top
 The top feeds its grid from the bumps, given to the sign-off command as
 ``[power]`` sources in ``signoff/tcl_top_bumps.toml``, which
 ``flow/bumps.py`` writes from the routed database. The array of 18 by 4 bumps
-is centred on the die. Each 16 um pad covers one M9 strap of its own net and
-feeds it at five points 4 um apart along the pad's length, 180 points a net.
+is centred on the die. Each 16 um pad feeds the M9 straps of its own net that
+it covers at five points 4 um apart along the pad's length.
 Each tile draws the power of its own sign-off run (18.67 mW), and each SRAM
 4 mW on top of its Liberty power, which overstates the SRAMs' share.
 
@@ -144,13 +191,51 @@ power of 242 mW (TT), which draws 0.35 A at 0.7 V.
 
 The maps are drawn like the tile's, in 2 um pixels, with red at 2.375% of the
 supply (the top's share at 1.25 times the power). The tiles show white, since
-only their supply pins belong to the top's analysis. The drop misses its
-budget by a factor of six to eight. It is worst in the strip's west end
-(103 mV at the cluster-table SRAMs, 84 mV at x = 50 to 100 um) and around the
-track-table SRAMs in the middle (46 mV), and stays under 21 mV elsewhere. Both
-places hold SRAMs and the top's densest logic. The likely cause, not yet
-confirmed by a run, is that their current reaches the M7 straps only through
-the strip's thin M5 and M6 straps (0.12 um and 0.288 um at a 5.4 um pitch) and
-the SRAMs' M4 pin rails. Wider straps in the strip and M5 straps of their own
-over each SRAM are the changes to try. The current in the
-tiles' own grids and their 0.37% are not part of this figure.
+only their supply pins belong to the top's analysis. That run used the first
+top grid, with 1.6 um M8 and M9 straps at 25 um and no grid of the SRAMs' own,
+and missed the budget by a factor of six to eight at the west cluster-table
+SRAMs (``runs/top_ir.rst``).
+
+The present grid was judged by the flow's analysis on the placed top of run
+top-r1, regridded, at the default activity (277 mW). On the first grid that
+analysis read 1.5 times the sign-off figures above, so it is the pessimistic
+of the two.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid, placed top-r1
+     - VDD
+     - VSS
+   * - first grid
+     - 14.84%
+     - 22.46%
+   * - M8 and M9 at 2 um, 6.25 um
+     - 3.38%
+     - 5.21%
+   * - and the SRAM grid (present)
+     - 2.58%
+     - 4.74%
+   * - and M7 at 5.4 um (not taken)
+     - 2.38%
+     - 4.42%
+
+.. image:: images/top_ir_place_vdd.png
+   :width: 600
+   :alt: VDD drop of the placed top with the present grid
+
+.. image:: images/top_ir_place_vss.png
+   :width: 600
+   :alt: VSS drop of the placed top with the present grid
+
+The tiles now lie within 0.94% (6.6 mV) and the track-table SRAMs within
+2.1% (14.8 mV).
+VSS misses the budget most at the cluster-table SRAMs (30 mV) and the logic
+beside them (33 mV), where 55 mA of SRAM current enters
+within 70 um of the strip's west end. The bump row over the strip has a VDD
+bump above those SRAMs and the nearest VSS bump 40 um east of them, so their
+VSS current spreads through the M8 and M9 mesh to the tile row's bump at
+(47.1, 81.8) um and to the strip's bump at (97.1, 31.8) um. Those layers are
+already at their densest, so the remaining remedies lie outside the grid: a VSS
+bump over the cluster table, the cluster-table SRAMs spread along the strip,
+or a measured SRAM power in place of the 4 mW allowance.

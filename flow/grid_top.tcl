@@ -37,9 +37,16 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name tiles -voltage_domains CORE -macro -cells tcl_tile -halo {4.0 2.0 4.0 2.0}
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 
-# SRAMs: M4 supply pins, joined from the M5 straps that cross them
+# SRAMs: their M4 supply rails reach M8 through a grid of their own
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells $macros -halo [lrepeat 4 $macro_halo]
+foreach layer {M5 M6 M7} {
+  lassign [set sram_[string tolower $layer]_straps] width spacing pitch offset
+  add_pdn_stripe -grid srams -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+}
 add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
+add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid srams -layers {M7 M8}
 
 pdngen
 write_db $out/grid.odb

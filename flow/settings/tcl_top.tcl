@@ -36,10 +36,16 @@ set pin_length 0.5
 set m5_straps {0.12 0.072 5.4 2.7}
 set m6_straps {0.288 0.096 5.4 2.7}
 set m7_straps {0.544 0.48 10.8 5.4}
-set m8_straps {1.6 1.6 25.92 6.48}
-# M9 pairs every 25 um, one under each column of the 50 um bump array, which
-# the grid stage finds from the bump settings
-set m9_straps {1.6 1.6 25.0 bumps}
+# M8 and M9 carry no signals, so their straps take the widest pair the
+# spacing rules allow (2 um at 1 um) and a third of each layer per net
+set m8_straps {2.0 1.0 6.25 1.0}
+# eight M9 pairs to a bump pitch, one centred under each column of the bump
+# array, which the grid stage finds from the bump settings
+set m9_straps {2.0 1.0 6.25 bumps}
+# over each SRAM: M5 across its M4 supply rails, M6 and M7 up to the M8 straps
+set sram_m5_straps {0.12 0.072 1.08 0.3}
+set sram_m6_straps {0.288 0.096 2.16 0.5}
+set sram_m7_straps {0.544 0.48 2.16 0.5}
 
 # placement and layers
 set routing_layers {M2 M7}

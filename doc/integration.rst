@@ -268,8 +268,9 @@ pattern through every chain (``runs/own_checks.rst``).
 Supply
 ------
 
-The supply is 0.7 V at TT. It enters from an array of 18 by 4 bumps on a
-50 um pitch, centred on the die, with VDD and VSS alternating and 16 um pads.
+The supply is 0.7 V at TT. It enters from bumps on a 50 um pitch with VDD and VSS
+alternating and 16 um pads, every bump whose pad fits on the die, centred on
+it (18 by 4 in top-r1, 20 by 5 from tile-r3's outline on).
 M9 straps 1.6 um wide stand in VDD and VSS pairs on a 25 um pitch, one pair
 under each bump column, so that every pad covers a strap of its own net. M8
 joins the columns, and M7 straps (0.544 um on a 10.8 um pitch) join M6 of the

@@ -156,8 +156,15 @@ Top
 
 The top feeds its grid from the bumps, given to the sign-off command as
 ``[power]`` sources in ``signoff/tcl_top_bumps.toml``, which
-``flow/bumps.py`` writes from the routed database. The array of 18 by 4 bumps
-is centred on the die. Each 16 um pad feeds the M9 straps of its own net that
+``flow/bumps.py`` writes from the routed database. The array holds every
+bump whose 16 um pad fits on the die, centred on it: 18 by 4 bumps in run
+top-r1, 20 by 5 on the die that the tile of tile-r3 gives. The first rule
+(columns and rows as whole pitches of the die) left the west cluster-table
+SRAMs 47 um from the nearest column and the SRAMs along the south edge 28 um
+below the first row. On top-r1's placed top with the new straps, one more
+column alone took VSS from 4.73% to 3.22% and VDD from 2.58% to 3.09% (default
+activity, 277 mW), since the column moved the rails' alternation over the
+cluster table; the worst drop of both nets stays at the cluster table. Each 16 um pad feeds the M9 straps of its own net that
 it covers at five points 4 um apart along the pad's length.
 Each tile draws the power of its own sign-off run (18.67 mW), and each SRAM
 4 mW on top of its Liberty power, which overstates the SRAMs' share.

@@ -489,10 +489,10 @@ tile's height, and the west-east ports and their routes need about 620. A
 VDD and VSS pair of M6 straps blocks 12 tracks, so the 5.4 um pitch costs 14%
 of M6 and leaves about 2,100. The tile's supply pins are its M6 straps. The
 top joins them from M7, with M8 and M9 above, and feeds the grid from bumps on
-a 50 um pitch that alternate VDD and VSS. The array of 18 by 4 bumps is
-centred on the die, and the M9 straps stand in VDD and VSS pairs on a 25 um
-pitch, one pair under each column, so that every 16 um pad covers a strap of
-its own net. The static drop allowed at
+a 50 um pitch that alternate VDD and VSS. The array holds every bump whose
+16 um pad fits on the die and is centred on it (20 by 5 bumps on the die of
+tile-r3), and the M8 and M9 straps (2 um wide on a 6.25 um pair pitch) put
+several straps of each net under every pad. The static drop allowed at
 full-occupancy power is 2.4% (3% at 1.25 times that power), shared as 0.5% in
 the tile and 1.9% at the top, because the drops of the two levels add. Each
 SRAM counts 4 mW. Power is taken over the workload run's steady window,

@@ -39,8 +39,11 @@ for name in volts:
     straps[name] = boxes
 
 # bump array, centred on the die, VDD and VSS alternating in both directions
-columns = math.floor(width / pitch)
-rows = math.floor(height / pitch)
+# every bump whose pad fits on the die is used, since the SRAMs along the
+# south edge and at the west end drew their current from bumps 30 to 50 um
+# away in top-r1
+columns = math.floor((width - pad) / pitch) + 1
+rows = math.floor((height - pad) / pitch) + 1
 x_start = (width - (columns - 1) * pitch) / 2
 y_start = (height - (rows - 1) * pitch) / 2
 

@@ -16,7 +16,7 @@ foreach layer {M5 M6 M7 M8 M9} {
 
   # a pair centred under each column of the bump array, which is centred on the die
   if {$offset eq "bumps"} {
-    set columns [expr {int($die_width / $bump_pitch)}]
+    set columns [expr {int(($die_width - $bump_pad) / $bump_pitch) + 1}]
     set first_column [expr {($die_width - ($columns - 1) * $bump_pitch) / 2.0}]
     set core_left [expr {[[[ord::get_db_block] getCoreArea] xMin] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
     set offset [expr {fmod($first_column - $core_left - ($width + $spacing) / 2.0 + $pitch, $pitch)}]

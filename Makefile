@@ -3,7 +3,7 @@ JOBS := 8
 
 .PHONY: all test test-model test-function test-fifo test-flow test-early test-floorplan cases place tile-place top-place layout signoff views
 .PHONY: own-checks check-scan check-scan-tile check-scan-top check-reset check-reset-tile check-reset-top
-.PHONY: check-vt check-vt-tile check-vt-top check-floorplan
+.PHONY: check-vt check-vt-tile check-vt-top check-floorplan unit-cells
 
 all: place
 
@@ -73,6 +73,10 @@ test-early: test-flow
 
 test-floorplan: test-flow
 	openroad -python -exit scripts/check_floorplan.py tcl_tile build/tcl_tile/place.odb --utilization 50.5 53.5 --aspect 1.4 1.6
+
+# standard cells of each unit, hierarchy kept, beside the flat synthesis of the same RTL
+unit-cells:
+	python3 scripts/unit_cells.py tcl_tile tcl_top --out build/unit_cells
 
 # flat timing of both levels' final netlists, every mode and corner
 FLAT_OUT := build/flat

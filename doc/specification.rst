@@ -416,6 +416,168 @@ input rate the queue behind a long stall shrinks only as sectors are
 dropped. The reserve against the limit is eight cycles, so a
 stage added anywhere on this path must be entered here.
 
+Size
+----
+
+The flow synthesizes each level flat, and that count is held to the limit of
+the size check, which allows 1.5 times the specified figure. The flat tile
+and top are 1.28 and 1.25 times their limits. The figures below are from the
+RTL of commit fd059dc and are repeated with ``make unit-cells`` after an RTL
+change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - planned cells
+     - limit (``cells``)
+     - flat synthesis
+     - hierarchy kept
+   * - tile
+     - 27,000
+     - 54,000
+     - 69,287
+     - 97,709
+   * - top, tiles and SRAMs excluded
+     - 17,000
+     - 34,000
+     - 42,505
+     - 45,563
+
+``scripts/unit_cells.py`` runs the flow's synthesis a second time with every
+module kept apart and counts the cells of each unit. The units add up to more
+than the flat netlist because ABC then maps each module on its own. With the
+hierarchy flattened just before mapping the tile comes to 70,053 cells and the
+top to 42,451, so optimization across module boundaries accounts for little of
+the difference. The shares show where the cells are, not what a unit adds to
+the flat count.
+
+.. list-table:: Tile units, hierarchy kept
+   :header-rows: 1
+
+   * - unit
+     - module
+     - instances
+     - cells
+     - share
+   * - track slices
+     - ``tcl_tile_slice``
+     - 16
+     - 62,720
+     - 64.2%
+   * - pair tests, inside the slices
+     - ``tcl_tile_pair_test``
+     - 64
+     - 39,744
+     - 40.7%
+   * - column sums
+     - ``tcl_tile_column_sum``
+     - 4
+     - 21,024
+     - 21.5%
+   * - carry-save trees, inside the column sums
+     - ``tcl_tile_carry_save``
+     - 8
+     - 20,028
+     - 20.5%
+   * - load port
+     - ``tcl_tile_load``
+     - 1
+     - 8,320
+     - 8.5%
+   * - chain stage
+     - ``tcl_tile_chain``
+     - 1
+     - 2,194
+     - 2.2%
+   * - stream and through registers, set select, result readout and four
+       clock gates
+     - ``tcl_tile``
+     - 1
+     - 3,451
+     - 3.5%
+
+.. list-table:: Top units, hierarchy kept
+   :header-rows: 1
+
+   * - unit
+     - module
+     - instances
+     - cells
+     - share
+   * - writeback
+     - ``tcl_writeback``
+     - 1
+     - 15,681
+     - 34.4%
+   * - divider lanes, inside the writeback
+     - ``tcl_divider``
+     - 4
+     - 10,380
+     - 22.8%
+   * - receive FIFOs
+     - ``tcl_rx_fifo``
+     - 8
+     - 11,840
+     - 26.0%
+   * - sector scheduler
+     - ``tcl_sector_scheduler``
+     - 1
+     - 5,080
+     - 11.1%
+   * - load sequencer, inside the scheduler
+     - ``tcl_load_sequencer``
+     - 1
+     - 1,894
+     - 4.2%
+   * - stream generator, inside the scheduler
+     - ``tcl_stream_generator``
+     - 1
+     - 2,009
+     - 4.4%
+   * - unpacker
+     - ``tcl_unpacker``
+     - 1
+     - 4,877
+     - 10.7%
+   * - result collector
+     - ``tcl_result_collector``
+     - 1
+     - 3,889
+     - 8.5%
+   * - configuration decoder
+     - ``tcl_config_decoder``
+     - 1
+     - 2,390
+     - 5.2%
+   * - cluster table
+     - ``tcl_cluster_table``
+     - 1
+     - 1,256
+     - 2.8%
+   * - track table
+     - ``tcl_track_table``
+     - 1
+     - 524
+     - 1.2%
+   * - reset synchronizers and the top's own logic
+     - ``tcl_reset_sync``, ``tcl_top``
+     - 4
+     - 26
+     - 0.1%
+
+The tile is over its plan mainly in its 64 pair tests (621 cells each) and
+the carry-save trees of the column sums. The column count C nevertheless
+stays 4. With three columns a full sector needs ceil(128/3) = 43 groups a
+pass, so pass 2 cannot begin until S + 43 and its last group enters tile 0 at
+E = S + 85 instead of S + 63. The load (S = L + 52) and the readout (E + 71)
+do not depend on C, so the Latency table above becomes A + 214 for the last
+link word, 14 cycles over the limit. The two passes would also hold the array
+for 86 cycles a sector, while the lanes deliver a full sector every 64 cycles
+at the full rate. Finding R4 of :doc:`design_review` gave A + 208 from the
+plan's schedule, before the Latency table was set, and both figures exceed
+the limit.
+
 RTL freeze
 ----------
 

@@ -235,6 +235,7 @@ Commits name the tree that the run used.
      - :doc:`mutants`
 
 First synthesis and the column count are recorded in :doc:`first_synthesis`,
+the cells of each unit in :doc:`unit_cells`,
 the project's own checks, their results and their bad inputs in
 :doc:`own_checks`, and the tile ECO stage's stops, each fired on a bad copy of
 tile-r2, in :doc:`tile_eco_stops`.

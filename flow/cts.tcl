@@ -135,6 +135,12 @@ puts "clock groups: [llength $gates] gates, $gate_copies gate copies, $free_grou
 detailed_placement
 estimate_parasitics -placement
 
+# the enable and scan-enable nets now reach every copy of their gate across
+# the tile, up to 5 ns of slew unbuffered, so they are repaired here
+repair_design
+detailed_placement
+estimate_parasitics -placement
+
 # trunk to the leaf drivers
 # only the root net is listed, so the leaf nets keep their one driver and every
 # register stays at the same depth

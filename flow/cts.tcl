@@ -136,8 +136,9 @@ detailed_placement
 estimate_parasitics -placement
 
 # the enable and scan-enable nets now reach every copy of their gate across
-# the tile, up to 5 ns of slew unbuffered, so they are repaired here
-repair_design
+# the tile, up to 5 ns of slew unbuffered, so they are repaired here. the
+# margin is for global route, where such nets read up to 23% slower.
+repair_design -slew_margin 25
 detailed_placement
 estimate_parasitics -placement
 

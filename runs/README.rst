@@ -123,6 +123,39 @@ Commits name the tree that the run used.
      - 79,779
      - 10,063
      - :doc:`tile_route`
+   * - tile-c2
+     - tile
+     - clock tree, stock tree on the new outline
+     - 0.0
+     - 0
+     - +9.6
+     - not routed
+     - not routed
+     - 76,567
+     - 9,724
+     - :doc:`tile_clock_r3`
+   * - tile-c3
+     - tile
+     - clock tree, leaf drivers with their registers
+     - +2.1
+     - 0
+     - +10.1
+     - not routed
+     - not routed
+     - 75,255
+     - 9,867
+     - :doc:`tile_clock_r3`
+   * - tile-g3
+     - tile
+     - global route, hold at SS and FF
+     - +7.7
+     - 0
+     - +4.0
+     - 0
+     - not routed
+     - 78,766
+     - 10,126
+     - :doc:`tile_clock_r3`
    * - top-p2
      - top
      - detailed placement

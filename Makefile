@@ -75,12 +75,16 @@ test-floorplan: test-flow
 # flat timing of both levels' final netlists, every mode and corner
 FLAT_OUT := build/flat
 FLAT_RUNS := $(foreach mode,func shift,$(foreach corner,SS TT FF,$(mode)_$(corner)))
+FLAT_THREADS := 4
+# the tile's hold budget at its west ports assumes this between neighbours' clock pins
+FLAT_TILE_SKEW_PS := 10
 .PHONY: flat-timing
 flat-timing: $(foreach run,$(FLAT_RUNS),$(FLAT_OUT)/$(run)/summary.txt)
 	cat $^ > $(FLAT_OUT)/summary.txt
 $(FLAT_OUT)/%/summary.txt: scripts/flat_timing.tcl build/tcl_top/final.v build/tcl_tile/final.v FORCE
 	@mkdir -p $(dir $@)
 	env MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) OUT=$(FLAT_OUT)/$* \
+	  THREADS=$(FLAT_THREADS) TILE_SKEW_PS=$(FLAT_TILE_SKEW_PS) \
 	  sta -no_splash -exit scripts/flat_timing.tcl > $(FLAT_OUT)/$*/log.txt 2>&1 || (tail -n 20 $(FLAT_OUT)/$*/log.txt; exit 1)
 
 .PHONY: FORCE

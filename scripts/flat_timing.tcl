@@ -179,16 +179,18 @@ if {[catch {
   set pin_arrival [dict create]
   foreach tile $tiles {
     set values {}
+    set slews {}
     foreach pin [get_pins -of_objects [get_nets $tile/core_clk]] {
       if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq "input"} {
         lappend values [get_property $pin arrival_max_rise]
+        lappend slews [get_property $pin slew_max_rise]
       }
     }
     if {$values eq ""} {
       error "no clock load behind $tile/core_clk"
     }
     dict set pin_arrival $tile [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    record [format "clock_pin_ps %s %.1f loads %d" $tile [dict get $pin_arrival $tile] [llength $values]]
+    record [format "clock_pin_ps %s %.1f slew %.1f loads %d" $tile [dict get $pin_arrival $tile] [tcl::mathfunc::max {*}$slews] [llength $values]]
   }
   set clock_pins [dict create]
   set data_pins [dict create]
@@ -232,15 +234,25 @@ if {[catch {
 # registers on the top's port paths
 # the first register after a data input and the last before an output are
 # held to the sign-off's bar, 5% of the period from the mean of the clock's
-# registers and never less than 30 ps. the resets are left out because
+# registers and never less than 30 ps. each latency is taken midway between
+# early and late, as the sign-off's mean is. the resets are left out because
 # their bound ignores clock latency.
+proc latency_range {pins} {
+  set values {}
+  foreach pin $pins {
+    lappend values [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+  }
+  return [list [llength $values] [tcl::mathfunc::min {*}$values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::max {*}$values]]
+}
 if {[catch {
   set register_clock [dict create]
   set clock_mean [dict create]
   foreach clock [all_clocks] {
     set pins [all_registers -clock_pins -clock $clock]
-    lassign [arrival_range $pins] count low mean high
-    dict set clock_mean [get_name $clock] $mean
+    if {$pins eq ""} {
+      error "no registers on [get_name $clock]"
+    }
+    dict set clock_mean [get_name $clock] [lindex [latency_range $pins] 2]
     foreach pin $pins {
       regsub {/[^/]+$} [get_full_name $pin] {} cell
       dict set register_clock $cell [list [get_name $clock] $pin]
@@ -280,7 +292,7 @@ if {[catch {
   }
   foreach key [lsort [dict keys $groups]] {
     lassign $key clock group
-    lassign [arrival_range [dict get $groups $key]] count low mean high
+    lassign [latency_range [dict get $groups $key]] count low mean high
     set centre [dict get $clock_mean $clock]
     set offset [expr {max($high - $centre, $centre - $low)}]
     set bar [expr {max(0.05 * [get_property [get_clocks $clock] period], 30.0)}]

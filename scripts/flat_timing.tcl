@@ -113,19 +113,24 @@ report_checks -path_delay max -group_path_count 10 -digits 1 > $out/setup.rpt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $out/hold.rpt
 
 # clock arrival at the registers of each tile and of the top
+# in shift, sta passes no clock edge through a clock gate whose enable is held
+# high, so registers behind one have no arrival. they are counted apart.
 proc arrival_range {pins} {
   set values {}
+  set unclocked 0
   foreach pin $pins {
-    lappend values [get_property $pin arrival_max_rise]
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {abs($late) < 1e9 && abs($early) < 1e9} {
+      lappend values $late
+    } else {
+      incr unclocked
+    }
   }
   if {$values eq ""} {
-    error "no register clock pins"
+    error "no clocked registers among [llength $pins]"
   }
-  set sum 0.0
-  foreach value $values {
-    set sum [expr {$sum + $value}]
-  }
-  return [list [llength $values] [tcl::mathfunc::min {*}$values] [expr {$sum / [llength $values]}] [tcl::mathfunc::max {*}$values]]
+  return [list [llength $values] [tcl::mathfunc::min {*}$values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::max {*}$values] $unclocked]
 }
 set means [dict create]
 if {[catch {
@@ -139,9 +144,9 @@ if {[catch {
     if {![dict exists $groups $group]} {
       error "no core_clk registers in $group"
     }
-    lassign [arrival_range [dict get $groups $group]] count low mean high
+    lassign [arrival_range [dict get $groups $group]] count low mean high unclocked
     dict set means $group $mean
-    record [format "arrival_ps %s registers %d min %.1f mean %.1f max %.1f" $group $count $low $mean $high]
+    record [format "arrival_ps %s registers %d min %.1f mean %.1f max %.1f unclocked %d" $group $count $low $mean $high $unclocked]
   }
 } message]} {
   lappend failures "register arrival: could not run: $message"
@@ -239,19 +244,26 @@ if {[catch {
 # their bound ignores clock latency.
 proc latency_range {pins} {
   set values {}
+  set unclocked 0
   foreach pin $pins {
-    lappend values [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {abs($late) < 1e9 && abs($early) < 1e9} {
+      lappend values [expr {($early + $late) / 2.0}]
+    } else {
+      incr unclocked
+    }
   }
-  return [list [llength $values] [tcl::mathfunc::min {*}$values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::max {*}$values]]
+  if {$values eq ""} {
+    error "no clocked registers among [llength $pins]"
+  }
+  return [list [llength $values] [tcl::mathfunc::min {*}$values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::max {*}$values] $unclocked]
 }
 if {[catch {
   set register_clock [dict create]
   set clock_mean [dict create]
   foreach clock [all_clocks] {
     set pins [all_registers -clock_pins -clock $clock]
-    if {$pins eq ""} {
-      error "no registers on [get_name $clock]"
-    }
     dict set clock_mean [get_name $clock] [lindex [latency_range $pins] 2]
     foreach pin $pins {
       regsub {/[^/]+$} [get_full_name $pin] {} cell
@@ -292,11 +304,11 @@ if {[catch {
   }
   foreach key [lsort [dict keys $groups]] {
     lassign $key clock group
-    lassign [latency_range [dict get $groups $key]] count low mean high
+    lassign [latency_range [dict get $groups $key]] count low mean high unclocked
     set centre [dict get $clock_mean $clock]
     set offset [expr {max($high - $centre, $centre - $low)}]
     set bar [expr {max(0.05 * [get_property [get_clocks $clock] period], 30.0)}]
-    record [format "port_registers %s %s registers %d min %.1f mean %.1f max %.1f clock_mean %.1f offset %.1f limit %.1f" $clock $group $count $low $mean $high $centre $offset $bar]
+    record [format "port_registers %s %s registers %d min %.1f mean %.1f max %.1f clock_mean %.1f offset %.1f limit %.1f unclocked %d" $clock $group $count $low $mean $high $centre $offset $bar $unclocked]
     if {$offset > $bar} {
       lappend failures [format "port registers: %s %s registers up to %.1f ps from the mean, limit %.1f ps" $clock $group $offset $bar]
     }

@@ -142,3 +142,264 @@ next search had freed it (a crash, signal 11, in ``sta`` and in
 per-pair tile-to-tile figures and the arrival at the top's port registers
 were taken out of the script; the sign-off run measures the port registers
 (41.5 ps from the mean at SS).
+
+Neighbouring tiles and port registers
+-------------------------------------
+
+The script again measures the paths between neighbouring tiles and the
+registers on the top's port paths, on the same top-r1 and tile-r2 data. For
+each pair of neighbours, ``find_timing_paths`` runs from the clock pins of one
+copy's registers to the data pins of the next copy's registers, once for the
+worst path and once for the endpoints that miss, and each result is read
+before the next search frees it. A hierarchical pin has no arrival in ``sta``,
+so the arrival at a copy's ``core_clk`` pin is read at the one leaf load
+behind it, the tile's clock input buffer. The wire between them is the same
+in every copy. The pin skew of a pair is the next tile's arrival minus the
+previous one's and must lie within 10 ps either way
+(``FLAT_TILE_SKEW_PS``), the figure that the tile's west-port hold budget
+assumes. The registers on port paths are the endpoints of paths from the data
+inputs and the startpoints of paths to the outputs. Their latency, taken
+midway between early and late as in the sign-off's mean, must lie within 5%
+of the period or 30 ps, whichever is larger, of the mean of the clock's
+registers. The resets are left out, since their bound ignores clock latency.
+A section that misses or cannot run writes a ``FAIL`` line to the summary,
+and the session exits with 1 once every report is written. Sessions are
+pinned to four threads and took 11 to 14 minutes (func) or 4 minutes
+(shift) at about 11 GB.
+
+Unannotated drivers
+~~~~~~~~~~~~~~~~~~~
+
+The 5,047 unannotated drivers are the outputs of the clock tree's dummy load
+cells (``clkload*``): 513 in each tile copy and 943 in the top. Their outputs
+are left open in both netlists, so they drive no net and need no
+parasitics. No driver is partially annotated. The nets that cross a tile's
+edge are joined across the hierarchical pin by ``sta``. For example, the wire
+capacitance of ``clu_pass[7]`` (tile 0 to tile 1) is 0.907 fF, the sum of the
+top's 0.676 fF and the tile's 0.093 fF and 0.139 fF on either side. The
+script now lists every unannotated driver, accepts only those without a net
+and fails on any other, or on a partially annotated one.
+
+Results
+~~~~~~~
+
+Every func session passes the annotation check and fails on slack, on the
+pin skew of most pairs, and at SS on the port registers. Hold between tiles 3
+and 4 misses at FF (-24.7 ps, 393 endpoints) and at TT (-8.8 ps, 26), and
+between tiles 0 and 1 at FF (-1.3 ps, 3), which makes 396 of the 400 misses
+inside the tiles found before. Setup between neighbours holds 126 ps or more
+at SS.
+
+.. list-table:: func mode, paths and clock pins between neighbours (ps)
+   :header-rows: 1
+
+   * - pair
+     - pin skew SS
+     - pin skew TT
+     - pin skew FF
+     - register skew FF
+     - setup SS
+     - hold TT
+     - hold FF (misses)
+   * - 0 to 1
+     - +14.1
+     - +18.4
+     - +21.6
+     - +28.4
+     - 167.5
+     - 16.4
+     - -1.3 (3)
+   * - 1 to 2
+     - +3.7
+     - -10.5
+     - -19.3
+     - -29.9
+     - 131.8
+     - 78.0
+     - 62.6
+   * - 2 to 3
+     - -34.3
+     - -24.7
+     - -19.1
+     - -13.4
+     - 126.8
+     - 68.0
+     - 46.0
+   * - 3 to 4
+     - +29.3
+     - +32.7
+     - +36.0
+     - +40.7
+     - 160.1
+     - -8.8 (26)
+     - -24.7 (393)
+   * - 4 to 5
+     - +2.0
+     - -8.9
+     - -15.7
+     - -25.6
+     - 132.9
+     - 76.1
+     - 59.2
+   * - 5 to 6
+     - -6.2
+     - -5.5
+     - -5.0
+     - -5.2
+     - 142.7
+     - 57.4
+     - 38.3
+   * - 6 to 7
+     - +2.9
+     - +13.2
+     - +19.8
+     - +29.9
+     - 174.7
+     - 26.9
+     - 5.9
+
+The register skew is the difference of the two tiles' mean register
+arrivals. It follows the pin skew only where the clock pins see similar
+slews. The top drives the clock pins of tiles 1, 4 and 7 with 159 to 187 ps
+of slew and those of tiles 2, 5 and 6 with 7 to 12 ps, so the tile's input
+buffer adds up to 22 ps to the skew of a pair, and the pin skew of a pair
+changes sign between corners (tiles 1 and 2). A 10 ps limit on the pins
+bounds the skew between registers only if the top also matches the slew at
+the tiles' clock pins.
+
+.. list-table:: clock pins of the tile copies (ps)
+   :header-rows: 1
+
+   * - tile
+     - arrival SS
+     - arrival TT
+     - arrival FF
+     - slew TT
+   * - 0
+     - 368.9
+     - 298.7
+     - 257.8
+     - 35.9
+   * - 1
+     - 383.0
+     - 317.1
+     - 279.4
+     - 185.9
+   * - 2
+     - 386.6
+     - 306.6
+     - 260.2
+     - 8.1
+   * - 3
+     - 352.4
+     - 281.9
+     - 241.1
+     - 56.0
+   * - 4
+     - 381.7
+     - 314.6
+     - 277.1
+     - 166.0
+   * - 5
+     - 383.7
+     - 305.7
+     - 261.4
+     - 9.6
+   * - 6
+     - 377.4
+     - 300.2
+     - 256.5
+     - 8.4
+   * - 7
+     - 380.3
+     - 313.5
+     - 276.2
+     - 158.6
+
+The registers on port paths lie within the bar at TT and FF. At SS the top's
+98 ``core_clk`` port registers reach 56.8 ps from the mean of all 63,632
+``core_clk`` registers, against 50 ps. In the flat view that mean includes
+the tiles' registers, which lie earlier than the top's.
+
+.. list-table:: func mode, registers on port paths, largest distance from the clock's mean (ps)
+   :header-rows: 1
+
+   * - clock, registers
+     - count
+     - SS
+     - TT
+     - FF
+     - limit
+   * - ``core_clk``, top
+     - 98
+     - 56.8
+     - 36.7
+     - 26.3
+     - 50
+   * - ``core_clk``, tiles
+     - 530
+     - 45.5
+     - 33.7
+     - 30.7
+     - 50
+   * - ``rx_clk``, top
+     - 4,224
+     - 73.1
+     - 49.0
+     - 40.9
+     - 128
+
+In shift, the paths between neighbours and the clock pins read as in func
+(hold -24.7 ps between tiles 3 and 4 at FF), with setup slack over 9 ns at
+the 10 ns shift period. The port registers lie within 57.3 ps of the mean,
+against the bar of 500 ps. These sessions time only part of the registers.
+``sta`` passes no clock edge through a clock gate whose scan enable is held
+high, so in shift 6,124 of each tile's 7,117 registers and 3,320 of the top's
+6,696 have no clock arrival. The summary counts them as ``unclocked``, and
+their paths are timed by the sign-off run only.
+
+Checks seen failing
+~~~~~~~~~~~~~~~~~~~
+
+Each check was seen to fail once. The annotation, port-register and
+neighbour setup checks were run on bad inputs in a scratch folder, with the
+script of the last commit, and each session exited with 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - input
+     - result
+   * - annotation
+     - tile SPEF without the net of one NOR3 output, func TT
+     - ``unannotated_drivers 5055 open_outputs 5047 unexpected 8``, one
+       ``_109181_/Y`` in each copy
+   * - port registers
+     - limit set to 1 ps in a copy of the script, func TT
+     - three failures, 33.7, 36.7 and 49.0 ps against 1 ps
+   * - neighbour setup
+     - shift SDC with both periods set to 300 ps, shift SS
+     - setup misses on all seven pairs, -525.3 to -573.2 ps, 438 to 622
+       endpoints each
+   * - neighbour hold
+     - top-r1 and tile-r2, func FF
+     - -24.7 ps from ``u_tile3/clu_out_data[151]_reg`` to
+       ``u_tile4/clu_out_data[151]_reg``
+   * - pin skew
+     - top-r1 and tile-r2, func FF
+     - six of seven pairs over 10 ps, up to 36.0 ps
+   * - a section that cannot run
+     - top-r1 and tile-r2, shift SS and TT, before the unclocked registers
+       were counted apart
+     - ``neighbours: could not run: domain error`` and the same for the
+       port registers
+
+The func sessions at TT and FF ran with the script of commit e80e457, which
+differs from the last only in counting unclocked registers apart. Func had
+none, so their figures stand. The check that an output has fewer than 1,000
+startpoints was not seen failing, since no output of top-r1 has more than a
+few. The pin arrival is read at the tile's clock input buffer, not at the
+pin itself, and no register is counted on a port path that only unconstrained
+paths reach. The top's clock tree was not changed, so the hold misses between
+tiles 3 and 4 and the pin skew stay open.

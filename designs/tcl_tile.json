@@ -34,6 +34,7 @@
       "rtl/tcl_load_sequencer.sv",
       "rtl/tcl_reset_sync.sv",
       "rtl/tcl_result_collector.sv",
+      "rtl/tcl_result_stage.sv",
       "rtl/tcl_rx_fifo.sv",
       "rtl/tcl_sector_scheduler.sv",
       "rtl/tcl_sram_1r1w.sv",

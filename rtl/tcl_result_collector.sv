@@ -97,8 +97,10 @@ module tcl_result_collector
   assign readout_done = (active && credit && word == last_word) || done_late;
 
   // request broadcast, four cycles from issue to the tiles
+  // the last stage stands beside each tile (tcl_result_stage), so the bus leaves from the one before.
+  // the copy of the last stage kept here follows the request to its answer
   logic [REQUEST_STAGES-1:0] request_valid;
-  logic                      request_set [REQUEST_STAGES];
+  logic                      request_set [REQUEST_STAGES-1];
   logic [WORD_BITS-1:0]      request_word [REQUEST_STAGES];
   logic                      request_last [REQUEST_STAGES];
   logic                      request_empty [REQUEST_STAGES];
@@ -120,8 +122,10 @@ module tcl_result_collector
     request_empty[0] <= issue_last && current_odd;
     request_none[0] <= current_none;
     request_number[0] <= current_number;
-    for (int s = 1; s < REQUEST_STAGES; s++) begin
+    for (int s = 1; s < REQUEST_STAGES - 1; s++) begin
       request_set[s] <= request_set[s-1];
+    end
+    for (int s = 1; s < REQUEST_STAGES; s++) begin
       request_word[s] <= request_word[s-1];
       request_last[s] <= request_last[s-1];
       request_empty[s] <= request_empty[s-1];
@@ -130,11 +134,11 @@ module tcl_result_collector
     end
   end
 
-  assign res_read = request_valid[REQUEST_STAGES-1];
-  assign res_set = request_set[REQUEST_STAGES-1];
-  assign res_pair = request_word[REQUEST_STAGES-1][2:0];
+  assign res_read = request_valid[REQUEST_STAGES-2];
+  assign res_set = request_set[REQUEST_STAGES-2];
+  assign res_pair = request_word[REQUEST_STAGES-2][2:0];
 
-  // tile answer, then one stage after the select
+  // tile answer, then the stage beside the tile, then the select into the link FIFO
   logic                 return_valid;
   logic [WORD_BITS-1:0] return_word;
   logic                 return_last;
@@ -142,6 +146,7 @@ module tcl_result_collector
   logic                 return_none;
   logic [NUMBER_BITS-1:0] return_number;
   logic                 select_valid;
+  logic [2:0]           select_tile;
   logic [47:0]          select_data;
   logic                 select_last;
   logic                 select_empty;
@@ -164,12 +169,14 @@ module tcl_result_collector
     return_empty <= request_empty[REQUEST_STAGES-1];
     return_none <= request_none[REQUEST_STAGES-1];
     return_number <= request_number[REQUEST_STAGES-1];
-    select_data <= res_data[48*return_word[5:3] +: 48];
+    select_tile <= return_word[5:3];
     select_last <= return_last;
     select_empty <= return_empty;
     select_none <= return_none;
     select_number <= return_number;
   end
+
+  assign select_data = res_data[48*select_tile +: 48];
 
   // link FIFO
   logic [3:0]           write_pointer;

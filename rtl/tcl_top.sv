@@ -285,11 +285,11 @@ module tcl_top
   logic [111:0] sum_time [TILES+1];
   logic         hit_valid [TILES+1];
   logic [255:0] hit_data [TILES+1];
+  logic         res_read [TILES];
+  logic         res_set [TILES];
+  logic [2:0]   res_pair [TILES];
   logic [47:0]  res_data [TILES];
   logic [1:0]   tile_scan_out [TILES];
-  logic         res_read;
-  logic         res_set;
-  logic [2:0]   res_pair;
 
   assign clu_valid[0] = stream_valid;
   assign clu_pass[0] = stream_pass;
@@ -333,9 +333,9 @@ module tcl_top
     .load_index           (load_index),
     .load_data0           (load_data0),
     .load_data1           (load_data1),
-    .res_read             (res_read),
-    .res_set              (res_set),
-    .res_pair             (res_pair),
+    .res_read             (res_read[0]),
+    .res_set              (res_set[0]),
+    .res_pair             (res_pair[0]),
     .res_data             (res_data[0]),
     .scan_en              (scan_en),
     .scan_in              (scan_in[1:0]),
@@ -373,9 +373,9 @@ module tcl_top
     .load_index           (load_index),
     .load_data0           (load_data0),
     .load_data1           (load_data1),
-    .res_read             (res_read),
-    .res_set              (res_set),
-    .res_pair             (res_pair),
+    .res_read             (res_read[1]),
+    .res_set              (res_set[1]),
+    .res_pair             (res_pair[1]),
     .res_data             (res_data[1]),
     .scan_en              (scan_en),
     .scan_in              (scan_in[3:2]),
@@ -413,9 +413,9 @@ module tcl_top
     .load_index           (load_index),
     .load_data0           (load_data0),
     .load_data1           (load_data1),
-    .res_read             (res_read),
-    .res_set              (res_set),
-    .res_pair             (res_pair),
+    .res_read             (res_read[2]),
+    .res_set              (res_set[2]),
+    .res_pair             (res_pair[2]),
     .res_data             (res_data[2]),
     .scan_en              (scan_en),
     .scan_in              (scan_in[5:4]),
@@ -453,9 +453,9 @@ module tcl_top
     .load_index           (load_index),
     .load_data0           (load_data0),
     .load_data1           (load_data1),
-    .res_read             (res_read),
-    .res_set              (res_set),
-    .res_pair             (res_pair),
+    .res_read             (res_read[3]),
+    .res_set              (res_set[3]),
+    .res_pair             (res_pair[3]),
     .res_data             (res_data[3]),
     .scan_en              (scan_en),
     .scan_in              (scan_in[7:6]),
@@ -493,9 +493,9 @@ module tcl_top
     .load_index           (load_index),
     .load_data0           (load_data0),
     .load_data1           (load_data1),
-    .res_read             (res_read),
-    .res_set              (res_set),
-    .res_pair             (res_pair),
+    .res_read             (res_read[4]),
+    .res_set              (res_set[4]),
+    .res_pair             (res_pair[4]),
     .res_data             (res_data[4]),
     .scan_en              (scan_en),
     .scan_in              (scan_in[9:8]),
@@ -533,9 +533,9 @@ module tcl_top
     .load_index           (load_index),
     .load_data0           (load_data0),
     .load_data1           (load_data1),
-    .res_read             (res_read),
-    .res_set              (res_set),
-    .res_pair             (res_pair),
+    .res_read             (res_read[5]),
+    .res_set              (res_set[5]),
+    .res_pair             (res_pair[5]),
     .res_data             (res_data[5]),
     .scan_en              (scan_en),
     .scan_in              (scan_in[11:10]),
@@ -573,9 +573,9 @@ module tcl_top
     .load_index           (load_index),
     .load_data0           (load_data0),
     .load_data1           (load_data1),
-    .res_read             (res_read),
-    .res_set              (res_set),
-    .res_pair             (res_pair),
+    .res_read             (res_read[6]),
+    .res_set              (res_set[6]),
+    .res_pair             (res_pair[6]),
     .res_data             (res_data[6]),
     .scan_en              (scan_en),
     .scan_in              (scan_in[13:12]),
@@ -613,9 +613,9 @@ module tcl_top
     .load_index           (load_index),
     .load_data0           (load_data0),
     .load_data1           (load_data1),
-    .res_read             (res_read),
-    .res_set              (res_set),
-    .res_pair             (res_pair),
+    .res_read             (res_read[7]),
+    .res_set              (res_set[7]),
+    .res_pair             (res_pair[7]),
     .res_data             (res_data[7]),
     .scan_en              (scan_en),
     .scan_in              (scan_in[15:14]),
@@ -649,10 +649,25 @@ module tcl_top
   );
 
   // result readout and link list
-  logic [383:0] res_data_all;
+  logic         request_read;
+  logic         request_set;
+  logic [2:0]   request_pair;
+  logic [383:0] answer_data;
 
-  for (genvar tile = 0; tile < TILES; tile++) begin : g_res
-    assign res_data_all[48*tile +: 48] = res_data[tile];
+  // one stage each way beside every tile, so that no path crosses the row and a tile port at once
+  for (genvar tile = 0; tile < TILES; tile++) begin : g_result
+    tcl_result_stage u_stage (
+      .clk          (core_clk),
+      .rst_n        (core_rst_sync_n),
+      .request_read (request_read),
+      .request_set  (request_set),
+      .request_pair (request_pair),
+      .res_read     (res_read[tile]),
+      .res_set      (res_set[tile]),
+      .res_pair     (res_pair[tile]),
+      .res_data     (res_data[tile]),
+      .answer_data  (answer_data[48*tile +: 48])
+    );
   end
 
   tcl_result_collector u_collector (
@@ -663,10 +678,10 @@ module tcl_top
     .readout_track_count (readout_track_count),
     .readout_number      (readout_number),
     .readout_done        (readout_done),
-    .res_read            (res_read),
-    .res_set             (res_set),
-    .res_pair            (res_pair),
-    .res_data            (res_data_all),
+    .res_read            (request_read),
+    .res_set             (request_set),
+    .res_pair            (request_pair),
+    .res_data            (answer_data),
     .link_valid          (link_valid),
     .link_ready          (link_ready),
     .link_data           (link_data)

@@ -1,0 +1,36 @@
+module tcl_result_stage (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        request_read,
+  input  logic        request_set,
+  input  logic [2:0]  request_pair,
+  output logic        res_read,
+  output logic        res_set,
+  output logic [2:0]  res_pair,
+
+  input  logic [47:0] res_data,
+  output logic [47:0] answer_data
+);
+
+  // request to the tile
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      res_read <= 1'b0;
+    end else begin
+      res_read <= request_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    res_set <= request_set;
+    res_pair <= request_pair;
+  end
+
+  // answer to the collector
+  // the tile's result register changes only after a read, so this stage runs free
+  always_ff @(posedge clk) begin
+    answer_data <= res_data;
+  end
+
+endmodule

@@ -14,6 +14,9 @@ module tcl_result_stage (
 );
 
   // request to the tile
+  // keep stops synthesis from merging the eight copies, and the collector's own, into one register
+  // that drives the whole row again
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       res_read <= 1'b0;
@@ -22,6 +25,7 @@ module tcl_result_stage (
     end
   end
 
+  (* keep *)
   always_ff @(posedge clk) begin
     res_set <= request_set;
     res_pair <= request_pair;

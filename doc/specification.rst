@@ -184,6 +184,9 @@ Top units
      - ``tcl_result_collector``
      - reads the tiles, packs links with the sector number, drives the link
        list
+   * - result stage x8
+     - ``tcl_result_stage``
+     - one register stage each way between the collector and a tile
 
 Unpacker
 ~~~~~~~~
@@ -279,6 +282,19 @@ to the collector, and with each request to its link word. Requests run
 through a link FIFO with credit, so that ``link_ready`` can stop the readout
 at any cycle. A pass 2 waits until the readout of its set's previous sector
 has ended, so a long stall stops the array instead of overwriting results.
+
+The result bus has a register stage in each direction beside every tile, so
+that no path both crosses the 900 um row and passes a tile's south port in one
+cycle. A request is registered three times in the collector and a fourth time
+in the stage of each tile, and reaches the tiles four cycles after its issue.
+The answer of a tile is registered once more in its stage, and the collector
+selects the tile's word as it writes the link FIFO. The two stages take the
+place of the collector's last request register and its select register, so a
+word still takes eight cycles from issue to ``link_valid`` and the eight FIFO
+entries still carry one word a cycle. Setup at SS failed by 121.7 ps at the
+tiles' ``res_pair`` pins, and by 225.5 ps at the tile registers behind them,
+while one collector register drove the row (run top-r1,
+``runs/result_bus.rst``).
 
 Receive FIFO depths
 ~~~~~~~~~~~~~~~~~~~
@@ -380,8 +396,9 @@ give 63 to 190. In the run with back-pressure, the cycles in which
 assumes a ready receiver. In ``link_stall`` the sectors that end after a stall
 begins, up to the next pause in the input, are not timed, since at the full
 input rate the queue behind a long stall shrinks only as sectors are
-dropped. The reserve against the limit is eight cycles, so a
-stage added anywhere on this path must be entered here.
+dropped. The reserve against the limit is eight cycles. The result stages
+beside the tiles add no cycle, since they replace two collector stages, and a
+stage added anywhere else on this path must be entered here.
 
 RTL freeze
 ----------
@@ -435,9 +452,11 @@ global routing overflowed at both ends of the row. A 45 um strip along
 the south holds the SRAMs and the top logic: the cluster-table macros under
 tile 0, near the stream generator, the track-table macros in the middle, and
 the dividers and the result collector in the south-east beside the chain's
-exit and the link pins on the east edge. Receive lane pins are on the south
-edge, ``hit_in_*`` on the west and ``hit_out_*`` on the east along the tile
-row. Top signals use M2 to M7, and M8 and M9 carry power only.
+exit and the link pins on the east edge. The result stage of tile k
+(``g_result[k].u_stage``) is placed in the strip under tile k, beside the
+tile's result pins. Receive lane pins are on the south edge, ``hit_in_*`` on
+the west and ``hit_out_*`` on the east along the tile row. Top signals use M2
+to M7, and M8 and M9 carry power only.
 
 Power grid
 ----------

@@ -222,6 +222,17 @@ Commits name the tree that the run used.
      - 42,578
      - ---
      - :doc:`reset_storage`
+   * - bench-5
+     - top
+     - RTL bench and synthesis
+     - ---
+     - ---
+     - ---
+     - ---
+     - ---
+     - 43,101
+     - ---
+     - :doc:`result_bus`
 
 First synthesis and the column count are recorded in :doc:`first_synthesis`,
 and the project's own checks, their results and their bad inputs in

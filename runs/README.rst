@@ -266,6 +266,17 @@ Commits name the tree that the run used.
      - ---
      - ---
      - :doc:`mutants`
+   * - bench-6
+     - top
+     - RTL bench and synthesis
+     - ---
+     - ---
+     - ---
+     - ---
+     - ---
+     - 43,101
+     - ---
+     - :doc:`result_bus`
 
 First synthesis and the column count are recorded in :doc:`first_synthesis`,
 the cells of each unit in :doc:`unit_cells`,

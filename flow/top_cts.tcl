@@ -18,9 +18,6 @@ proc repair_hold {} {
 }
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
-if {![info exists cts_late_masters]} {
-  set cts_late_masters {}
-}
 if {![info exists cts_root_ports]} {
   set cts_root_ports [list $clock_port]
 }
@@ -38,11 +35,12 @@ proc macro_clock_pins {master} {
   return $pins
 }
 
-# hardened blocks' clock latency
-# the tree builder takes the mean of the late rise and fall of the view's
-# clock-tree arcs as the block's insertion delay. a view written with ideal
-# clocks has those arcs but no latency in its timing arcs, so sign-off sees
-# the block's registers at its pin: the tree then balances the pin itself.
+# tiles' clock latency
+# a view of a routed tile carries its clock-tree arcs: the early arc is its
+# earliest register at the early derate, the late arc its latest at the late
+# derate. their midpoint stands for the tile's registers, as sign-off takes the
+# top's registers midway between early and late arrival. a view written with
+# ideal clocks has no latency in its timing arcs, so its registers count at the pin.
 proc read_text {path} {
   set file [open $path]
   set text [read $file]
@@ -55,9 +53,6 @@ proc clock_tree_arcs {lib_file pin} {
   set start [string first "pin(\"$pin\")" $text]
   set body [string range $text $start [string first "\n    \}\n" $text $start]]
   set found {}
-  if {[regexp {capacitance : ([0-9.]+);} $body -> capacitance]} {
-    dict set found capacitance $capacitance
-  }
   foreach {all type rise fall} [regexp -all -inline {timing_type : (\w+_clock_tree_path);\s+cell_rise\(scalar\) \{\s+values\("([-0-9.]+)"\);\s+\}\s+cell_fall\(scalar\) \{\s+values\("([-0-9.]+)"\);} $body] {
     dict set found $type [list $rise $fall]
   }
@@ -76,83 +71,32 @@ proc fastest_clock_to_output {lib_file} {
   return $fastest
 }
 
-set insertion_args {}
 set block_latency {}
 foreach name $blocks {
   set lib_file build/$name/views/$name\_SS.lib
   set arcs [clock_tree_arcs $lib_file $clock_port]
-  if {![dict exists $arcs max_clock_tree_path]} {
-    puts "$name $clock_port has no clock-tree arcs in $lib_file"
+  if {![dict exists $arcs min_clock_tree_path] || ![dict exists $arcs max_clock_tree_path]} {
+    puts "$name $clock_port lacks the min and max clock-tree arcs in $lib_file"
     exit 1
   }
-  lassign [dict get $arcs max_clock_tree_path] rise fall
-  set latency [expr {($rise + $fall) / 2.0}]
+  set early [lindex [dict get $arcs min_clock_tree_path] 0]
+  set late [lindex [dict get $arcs max_clock_tree_path] 0]
   set fastest [fastest_clock_to_output $lib_file]
-  set in_arcs [expr {$fastest ne "" && $fastest > $latency / 2}]
-  if {!$in_arcs} {
-    set insertion_args -no_insertion_delay
-  }
-  dict set block_latency $name [list $latency $fastest $in_arcs]
-  puts "$name: clock-tree latency [format %.1f $latency] ps, fastest clock to output [format %.1f $fastest] ps, latency in the timing arcs: [expr {$in_arcs ? yes : no}]"
+  set in_arcs [expr {$fastest ne "" && $fastest > $late / 2}]
+  set latency [expr {$in_arcs ? ($early + $late) / 2.0 : 0.0}]
+  dict set block_latency $name $latency
+  puts "$name: clock-tree arcs [format %.1f $early] to [format %.1f $late] ps, fastest clock to output [format %.1f $fastest] ps, latency used [format %.1f $latency] ps"
 }
 
-# blocks' clock pins that no leaf buffer can drive
-# a view of a block with no tree of its own shows its whole clock net at the
-# pin (691 fF for the placed tile, against 369 fF allowed for a BUFx12f). such
-# a pin gets a BUFx24 beside it, and one root buffer drives those, so that the
-# tree builder balances them on a tree of their own.
-set block_drivers {}
-foreach name $blocks {
-  set capacitance [dict get [clock_tree_arcs build/$name/views/$name\_SS.lib $clock_port] capacitance]
-  if {$capacitance <= $cts_block_pin_cap_max} {
-    continue
-  }
-  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $name" *] -filter "lib_pin_name == $clock_port"] {
-    set iterm [sta::sta_to_db_pin $pin]
-    set box [[$iterm getInst] getBBox]
-    lassign [$iterm getAvgXY] ok x y
-    set step [expr {1.5 * $micron}]
-    if {$y - [$box yMin] < $step} {
-      set y [expr {[$box yMin] - $step}]
-    } elseif {[$box yMax] - $y < $step} {
-      set y [expr {[$box yMax] + $step}]
-    } elseif {$x - [$box xMin] < $step} {
-      set x [expr {[$box xMin] - $step}]
-    } else {
-      set x [expr {[$box xMax] + $step}]
-    }
-    set inst_name [string map {\\ {} [ _ ] _ . _} [[$iterm getInst] getName]]
-    insert_buffer -buffer_cell $cts_block_pin_driver -load_pins $pin -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
-      -buffer_name clkbuf_block_$inst_name -net_name $inst_name\_$clock_port
-    lappend block_drivers [[[$iterm getNet] getFirstOutput] getInst]
-  }
-}
-
-set block_root {}
-if {[llength $block_drivers]} {
-  set inputs {}
-  set x 0
-  set y 0
-  foreach driver $block_drivers {
-    lassign [[$driver getFirstOutput] getAvgXY] ok driver_x driver_y
-    set x [expr {$x + $driver_x / double($micron) / [llength $block_drivers]}]
-    set y [expr {$y + $driver_y / double($micron) / [llength $block_drivers]}]
-    lappend inputs [get_pins [string map {\\ {}} [$driver getName]]/A]
-  }
-  insert_buffer -buffer_cell $cts_block_pin_driver -load_pins $inputs -location [list $x $y] \
-    -buffer_name clkbuf_blocks -net_name block_$clock_port
-  set block_root [[[[[lindex $block_drivers 0] findITerm A] getNet] getFirstOutput] getInst]
-}
-
-# SRAM clock pins off the tree
-# the tree builder puts SRAMs on the hardened blocks' macro tree, which clocks
-# them ahead of their registers, so they wait off the tree and join the
-# register tree's nearest leaf afterwards
+# SRAM and tile clock pins off the tree
+# the tree builder puts SRAMs and tiles on one macro tree, clocked apart from
+# the registers. they wait off the tree and get trees of their own afterwards,
+# each tapped from the register tree by arrival.
 set late_pins {}
-foreach master $cts_late_masters {
+foreach master [concat $cts_late_masters $blocks] {
   foreach pin [macro_clock_pins $master] {
     set iterm [sta::sta_to_db_pin $pin]
-    lappend late_pins [list $iterm [[$iterm getNet] getName]]
+    dict lappend late_pins $master [list $iterm [[$iterm getNet] getName] $pin]
     $iterm disconnect
   }
 }
@@ -163,62 +107,8 @@ if {![info exists cts_extra_args]} {
   set cts_extra_args {}
 }
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L \
-  -sink_clustering_enable -repair_clock_nets {*}$insertion_args {*}$cts_extra_args
+  -sink_clustering_enable -repair_clock_nets {*}$cts_extra_args
 report_cts -out_file $out/reports/cts_tree.rpt
-
-# clock nets below a net, through buffers other than skip, and whether each clocks registers
-proc tree_nets {net_name {skip {}}} {
-  set nets {}
-  set pending [list [get_nets $net_name]]
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    set registers 0
-    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
-      set cell [get_cells -of_objects $pin]
-      if {[get_full_name $cell] eq $skip} {
-        continue
-      } elseif {[get_property $cell is_buffer]} {
-        lappend pending [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
-      } elseif {![get_property $cell is_macro] && [get_property $pin is_register_clock]} {
-        set registers 1
-      }
-    }
-    lappend nets [list $net $registers]
-  }
-  return $nets
-}
-
-proc net_driver {net} {
-  return [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
-}
-
-proc distance_um {iterm pin} {
-  lassign [$iterm getAvgXY] ok x y
-  lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok other_x other_y
-  return [expr {(abs($x - $other_x) + abs($y - $other_y)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-}
-
-# SRAM clock pins onto the register tree
-foreach entry $late_pins {
-  lassign $entry iterm net_name
-  set best {}
-  foreach item [tree_nets $net_name] {
-    lassign $item net registers
-    if {!$registers || [net_driver $net] eq ""} {
-      continue
-    }
-    set distance [distance_um $iterm [net_driver $net]]
-    if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance $net]
-    }
-  }
-  if {$best eq ""} {
-    puts "no register leaf below $net_name for [[$iterm getInst] getName]"
-    exit 1
-  }
-  $iterm connect [sta::sta_to_db_net [lindex $best 1]]
-}
 
 # root buffer at each clock pin
 # the tree builder puts its root at the sinks' centre, which leaves the port's
@@ -242,6 +132,341 @@ foreach port $cts_root_ports {
     -buffer_name clkbuf_pin_$port -net_name $port\_pin
 }
 detailed_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# long clock leaf nets split as in the tile, 45 ps at the placement estimate
+# for the 60 ps limit at TT
+set clock_slew_repair_ps 45
+source flow/clock_split.tcl
+detailed_placement
+estimate_parasitics -placement
+
+# own trees of the tiles and SRAMs
+proc tree_buffer {name master x y} {
+  global block micron
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc tree_net {name driver loads} {
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  [$driver findITerm Y] connect $net
+  foreach load $loads {
+    $load connect $net
+  }
+  return $net
+}
+
+# repeaters from one x to another along the row, no more than
+# cts_block_segment um apart; returns the first one's input and the last one
+proc tree_wire {from_x to_x y name} {
+  global cts_block_segment cts_block_buffer
+  set repeaters [expr {int(ceil(abs($to_x - $from_x) / $cts_block_segment)) - 1}]
+  set first ""
+  set driver ""
+  for {set step 1} {$step <= $repeaters} {incr step} {
+    set x [expr {$from_x + ($to_x - $from_x) * $step / ($repeaters + 1.0)}]
+    set repeater [tree_buffer $name$step $cts_block_buffer $x $y]
+    if {$driver eq ""} {
+      set first [$repeater findITerm A]
+    } else {
+      tree_net [$driver getName]_net $driver [list [$repeater findITerm A]]
+    }
+    set driver $repeater
+  }
+  return [list $first $driver]
+}
+
+# balanced tree over pins given as {iterm x}, sorted west to east
+# each pin has a leaf buffer below it, and each buffer above the leaves stands
+# midway between its two children, so that every pin sees the same buffers
+# and wire lengths; returns {buffer x}
+proc subtree {pins name y} {
+  global cts_block_buffer
+  if {[llength $pins] == 1} {
+    lassign [lindex $pins 0] iterm x
+    set buffer [tree_buffer $name $cts_block_buffer $x $y]
+    tree_net $name\_net $buffer [list $iterm]
+    return [list $buffer $x]
+  }
+  set half [expr {[llength $pins] / 2}]
+  set children [list [subtree [lrange $pins 0 [expr {$half - 1}]] $name\_0 $y] [subtree [lrange $pins $half end] $name\_1 $y]]
+  set x [expr {([lindex $children 0 1] + [lindex $children 1 1]) / 2.0}]
+  set buffer [tree_buffer $name $cts_block_buffer $x $y]
+  set loads {}
+  foreach child $children side {w e} {
+    lassign $child child_buffer child_x
+    lassign [tree_wire $x $child_x $y $name\_$side] first last
+    if {$first eq ""} {
+      lappend loads [$child_buffer findITerm A]
+    } else {
+      lappend loads $first
+      tree_net [$last getName]_net $last [list [$child_buffer findITerm A]]
+    }
+  }
+  tree_net $name\_net $buffer $loads
+  return [list $buffer $x]
+}
+
+# the tile tree runs along the row just below the tiles
+set tile_roots {}
+foreach name $blocks {
+  set pins {}
+  set bottom {}
+  foreach entry [dict get $late_pins $name] {
+    set iterm [lindex $entry 0]
+    lassign [$iterm getAvgXY] ok x y
+    lappend pins [list $iterm [expr {$x / double($micron)}]]
+    set edge [[[$iterm getInst] getBBox] yMin]
+    set bottom [expr {$bottom eq "" ? $edge : min($bottom, $edge)}]
+  }
+  set y [expr {$bottom / double($micron) - $tile_halo - 1.0}]
+  set root [lindex [subtree [lsort -real -index 1 $pins] clktile_$name $y] 0]
+  dict set tile_roots $name $root
+}
+
+# each SRAM clock pin gets a leaf buffer beside it
+proc beside_pin {iterm step} {
+  global micron
+  set box [[$iterm getInst] getBBox]
+  lassign [$iterm getAvgXY] ok x y
+  set step [expr {$step * $micron}]
+  if {$x - [$box xMin] < $step} {
+    set x [expr {[$box xMin] - $step}]
+  } elseif {[$box xMax] - $x < $step} {
+    set x [expr {[$box xMax] + $step}]
+  } elseif {$y - [$box yMin] < $step} {
+    set y [expr {[$box yMin] - $step}]
+  } else {
+    set y [expr {[$box yMax] + $step}]
+  }
+  return [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]]
+}
+
+set macro_leaves {}
+foreach master $cts_late_masters {
+  foreach entry [dict get $late_pins $master] {
+    set iterm [lindex $entry 0]
+    set inst_name [string map {\\ {} [ _ ] _ . _} [[$iterm getInst] getName]]
+    lassign [beside_pin $iterm [expr {$macro_halo + 1.0}]] x y
+    set leaf [tree_buffer clksram_$inst_name\_[[$iterm getMTerm] getName] $cts_macro_buffer $x $y]
+    tree_net [$leaf getName]_net $leaf [list $iterm]
+    lappend macro_leaves [list $leaf [lindex $entry 2] [lindex $entry 1]]
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+
+# midpoint of early and late arrival at the slow corner
+proc arrival {pin} {
+  expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}
+}
+
+proc mean_arrival {pins} {
+  expr {[tcl::mathop::+ {*}[lmap pin $pins {arrival $pin}]] / double([llength $pins])}
+}
+
+proc register_clock_pins {} {
+  set pins {}
+  foreach pin [all_registers -clock $::clock_port -clock_pins] {
+    if {![get_property [get_cells -of_objects $pin] is_macro]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc net_driver {net} {
+  return [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+}
+
+proc distance_um {iterm pin} {
+  lassign [$iterm getAvgXY] ok x y
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok other_x other_y
+  return [expr {(abs($x - $other_x) + abs($y - $other_y)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# ungated nets of the register tree that drive only its buffers, kept until
+# the register tree changes
+set branch_cache {}
+proc branch_nets {net_name} {
+  global branch_cache
+  if {[dict exists $branch_cache $net_name]} {
+    return [dict get $branch_cache $net_name]
+  }
+  set nets {}
+  set pending [list [get_nets $net_name]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set branch 1
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      if {[string match clktile_* [get_full_name $cell]] || [string match clksram_* [get_full_name $cell]]} {
+        continue
+      } elseif {[get_property $cell is_buffer]} {
+        lappend pending [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      } else {
+        set branch 0
+      }
+    }
+    if {$branch && [net_driver $net] ne ""} {
+      lappend nets $net
+    }
+  }
+  dict set branch_cache $net_name $nets
+  return $nets
+}
+
+# tap by arrival
+# the tree's input moves to the branch net within reach whose driver's arrival,
+# plus the tree's own delay, brings its sinks nearest the target without
+# passing it
+proc tap_by_arrival {input sinks target net_name reach label} {
+  global cts_delay_stage
+  set candidates {}
+  foreach net [branch_nets $net_name] {
+    if {[distance_um $input [net_driver $net]] <= $reach} {
+      lappend candidates $net
+    }
+  }
+  if {![llength $candidates]} {
+    puts "$label: no branch net of $net_name within $reach um"
+    exit 1
+  }
+  set own ""
+  set tap ""
+  for {set round 0} {$round < 5} {incr round} {
+    set best {}
+    foreach net $candidates {
+      set start [arrival [net_driver $net]]
+      if {$own eq ""} {
+        set key [distance_um $input [net_driver $net]]
+      } else {
+        set late [expr {$start + $own - $target}]
+        set key [expr {$late > $cts_delay_stage / 4 ? 1e6 + $late : -$late}]
+      }
+      if {$best eq "" || $key < [lindex $best 0]} {
+        set best [list $key $net]
+      }
+    }
+    set next [lindex $best 1]
+    if {$tap ne "" && [get_full_name $next] eq [get_full_name $tap]} {
+      break
+    }
+    set tap $next
+    $input disconnect
+    $input connect [sta::sta_to_db_net $tap]
+    estimate_parasitics -placement
+    set own [expr {[mean_arrival $sinks] - [arrival [net_driver $tap]]}]
+  }
+  return $tap
+}
+
+# small buffers in front of the tree take up what the tap leaves early. the
+# last one comes out again when it overshoots by more than it gained.
+proc delay_to_target {input sinks target label} {
+  global cts_delay_buffer cts_delay_stage cts_max_delay_stages micron
+  set stages 0
+  set early [expr {$target - [mean_arrival $sinks]}]
+  while {$early > $cts_delay_stage / 2 && $stages < $cts_max_delay_stages} {
+    set tap_net [$input getNet]
+    lassign [$input getAvgXY] ok x y
+    set load [get_pins [string map {\\ {}} [[$input getInst] getName]]/[[$input getMTerm] getName]]
+    insert_buffer -buffer_cell $cts_delay_buffer -load_pins $load -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
+      -buffer_name $label\_delay$stages -net_name $label\_delay$stages\_net
+    estimate_parasitics -placement
+    set after [expr {$target - [mean_arrival $sinks]}]
+    if {-$after > $early} {
+      set net [$input getNet]
+      set buffer [[$net getFirstOutput] getInst]
+      [$buffer findITerm A] disconnect
+      $input disconnect
+      $input connect $tap_net
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+      estimate_parasitics -placement
+      break
+    }
+    set early $after
+    incr stages
+  }
+  puts [format "%s: %d delay buffers, %.1f ps from its target" $label $stages [expr {-$early}]]
+}
+
+# tiles first, from the registers' mean at the slow corner less the tile's own latency
+set register_mean [mean_arrival [register_clock_pins]]
+dict for {name root} $tile_roots {
+  set input [$root findITerm A]
+  set pins [lmap entry [dict get $late_pins $name] {lindex $entry 2}]
+  set latency [dict get $block_latency $name]
+  set tap [tap_by_arrival $input $pins [expr {$register_mean - $latency}] [lindex [dict get $late_pins $name] 0 1] $cts_tap_reach clktile_$name]
+  puts "clktile_$name tapped on [get_full_name $tap]"
+
+  # register tree delayed
+  # where even the earliest tap leaves the tiles late, buffers go in front of
+  # the rest of the tree at the tap until the tiles are no longer late
+  set stages 0
+  while {[mean_arrival $pins] + $latency > $register_mean && $stages < $cts_max_delay_stages} {
+    set loads {}
+    foreach pin [get_pins -of_objects $tap -filter "direction == input"] {
+      if {![string match clktile_* [get_full_name [get_cells -of_objects $pin]]]} {
+        lappend loads $pin
+      }
+    }
+    lassign [[sta::sta_to_db_pin [net_driver $tap]] getAvgXY] ok x y
+    insert_buffer -buffer_cell $cts_block_buffer -load_pins $loads -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
+      -buffer_name clkbuf_register_delay$stages -net_name $clock_port\_register_delay$stages
+    incr stages
+    estimate_parasitics -placement
+    set register_mean [mean_arrival [register_clock_pins]]
+    set branch_cache {}
+  }
+  puts "register tree delayed by $stages buffers"
+  delay_to_target $input $pins [expr {$register_mean - $latency}] clktile_$name
+}
+
+# each SRAM's clock pins aim at the mean arrival of the registers that launch
+# its worst hold paths, or at the registers' mean where none does. the SRAMs
+# are first clocked at the registers' mean, since an unclocked SRAM has no
+# paths. names are collected before any arrival is read, because a later
+# timing query frees the paths (a crash in openroad otherwise).
+proc launching_registers {cell} {
+  set inputs [get_pins -of_objects $cell -filter "direction == input"]
+  set names [lmap path [find_timing_paths -to $inputs -path_delay min -group_path_count 5000 -endpoint_path_count 50 -unique_paths_to_endpoint] {
+    get_full_name [get_property $path startpoint]
+  }]
+  set pins {}
+  foreach name [lsort -unique $names] {
+    set start [get_cells -of_objects [get_pins $name]]
+    if {![get_property $start is_macro]} {
+      lappend pins {*}[get_pins -of_objects $start -filter "is_register_clock"]
+    }
+  }
+  return $pins
+}
+
+foreach entry $macro_leaves {
+  lassign $entry leaf pin net_name
+  tap_by_arrival [$leaf findITerm A] [list $pin] $register_mean $net_name $cts_tap_reach [$leaf getName]
+}
+
+set macro_targets {}
+foreach entry $macro_leaves {
+  lassign $entry leaf pin net_name
+  set launching [launching_registers [get_cells -of_objects $pin]]
+  set target [expr {[llength $launching] ? [mean_arrival $launching] : $register_mean}]
+  dict set macro_targets [$leaf getName] $target
+  set tap [tap_by_arrival [$leaf findITerm A] [list $pin] $target $net_name $cts_tap_reach [$leaf getName]]
+  puts [format "%s tapped on %s, target %.1f ps from %d launching registers" [$leaf getName] [get_full_name $tap] $target [llength $launching]]
+  delay_to_target [$leaf findITerm A] [list $pin] $target [$leaf getName]
+}
+detailed_placement
+estimate_parasitics -placement
 
 # port budgets now count from the tree's mean arrival, so the SDC is read again
 set ::clock_tree_built 1
@@ -250,128 +475,42 @@ set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# block root tapped by arrival
-# the root buffer moves to the clock net within reach whose driver's arrival,
-# plus the delay from the root's input to the blocks' pins, comes nearest the
-# registers' mean arrival less the blocks' own latency
-proc register_mean {} {
-  global clock_port
-  set total 0.0
-  set count 0
-  foreach pin [all_registers -clock $clock_port -clock_pins] {
-    if {![get_property [get_cells -of_objects $pin] is_macro]} {
-      set total [expr {$total + [get_property $pin arrival_max_rise]}]
-      incr count
-    }
-  }
-  return [expr {$total / $count}]
-}
-
-if {$block_root ne ""} {
-  set root_input [$block_root findITerm A]
-  set root_net [get_nets [[$root_input getNet] getName]]
-  set block_pins [get_pins -of_objects [get_cells -filter "ref_name == [lindex $blocks 0]" *] -filter "lib_pin_name == $clock_port"]
-  lassign [dict get $block_latency [lindex $blocks 0]] latency fastest in_arcs
-  set block_mean [expr {[tcl::mathop::+ {*}[lmap pin $block_pins {get_property $pin arrival_max_rise}]] / [llength $block_pins]}]
-  set beyond [expr {$block_mean - [get_property [net_driver $root_net] arrival_max_rise]}]
-  set target [expr {[register_mean] - ($in_arcs ? $latency : 0.0) - $beyond}]
-  set best {}
-  foreach item [tree_nets [[[$block findBTerm $clock_port] getNet] getName] [$block_root getName]] {
-    set driver [net_driver [lindex $item 0]]
-    if {$driver eq "" || [distance_um $root_input $driver] > $cts_tap_reach} {
-      continue
-    }
-    set error [expr {abs([get_property $driver arrival_max_rise] - $target)}]
-    if {$best eq "" || $error < [lindex $best 0]} {
-      set best [list $error [lindex $item 0]]
-    }
-  }
-  if {$best eq ""} {
-    puts "no clock net within $cts_tap_reach um of the block root"
-    exit 1
-  }
-  $root_input disconnect
-  $root_input connect [sta::sta_to_db_net [lindex $best 1]]
-  puts "block root tapped on [get_full_name [lindex $best 1]], [format %.1f [lindex $best 0]] ps from its target"
-  estimate_parasitics -placement
-
-  # register tree delayed to the blocks
-  # where even the earliest tap leaves the blocks late, buffers go in front of
-  # the rest of the tree at the tap, one at a time, until the blocks' pins
-  # (with their own latency) meet the registers' mean
-  set tap_net [lindex $best 1]
-  set delay_stages 0
-  while {$delay_stages < $cts_max_delay_stages} {
-    set block_mean [expr {[tcl::mathop::+ {*}[lmap pin $block_pins {get_property $pin arrival_max_rise}]] / [llength $block_pins]}]
-    set late [expr {$block_mean + ($in_arcs ? $latency : 0.0) - [register_mean]}]
-    if {$late < $cts_delay_stage / 2} {
-      break
-    }
-    set loads {}
-    foreach pin [get_pins -of_objects $tap_net -filter "direction == input"] {
-      if {[get_full_name [get_cells -of_objects $pin]] ne [$block_root getName]} {
-        lappend loads $pin
-      }
-    }
-    lassign [[sta::sta_to_db_pin [lindex $loads 0]] getAvgXY] ok x y
-    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $loads -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
-      -buffer_name clkbuf_delay_$delay_stages -net_name $clock_port\_delay_$delay_stages
-    set tap_net [get_nets -of_objects [lindex $loads 0]]
-    incr delay_stages
-    estimate_parasitics -placement
-  }
-  puts "register tree delayed by $delay_stages buffers, blocks [format %.1f $late] ps from the registers' mean"
-  detailed_placement
-  estimate_parasitics -placement
-}
-
-# late rising arrival at the SS corner: registers, blocks and late macros
-proc arrivals {pins} {
-  set times {}
-  foreach pin $pins {
-    lappend times [get_property $pin arrival_max_rise]
-  }
-  return $times
-}
-
+# arrival at the slow corner: registers, tiles and SRAMs
 proc balance_report {} {
-  global blocks block_latency cts_late_masters clock_port
+  global blocks block_latency cts_late_masters late_pins macro_leaves macro_targets
   set lines {}
-  set registers {}
-  foreach pin [all_registers -clock $clock_port -clock_pins] {
-    if {![get_property [get_cells -of_objects $pin] is_macro]} {
-      lappend registers $pin
-    }
-  }
-  set times [arrivals $registers]
+  set times [lmap pin [register_clock_pins] {arrival $pin}]
   set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   lappend lines [format "register_arrival_ps %.1f %.1f %.1f" [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times]]
   foreach name $blocks {
-    lassign [dict get $block_latency $name] latency fastest in_arcs
-    set times [arrivals [get_pins -of_objects [get_cells -filter "ref_name == $name" *] -filter "lib_pin_name == $clock_port"]]
-    set low [tcl::mathfunc::min {*}$times]
-    set high [tcl::mathfunc::max {*}$times]
-    set inside [expr {$in_arcs ? $latency : 0.0}]
-    set offset [expr {[tcl::mathop::+ {*}$times] / [llength $times] + $inside - $mean}]
-    lappend lines [format "%s_view_latency_ps %.1f" $name $latency]
-    lappend lines [format "%s_latency_used_ps %.1f" $name $inside]
-    lappend lines [format "%s_pin_arrival_ps %.1f %.1f" $name $low $high]
-    lappend lines [format "%s_pin_skew_ps %.1f" $name [expr {$high - $low}]]
-    lappend lines [format "%s_offset_ps %.1f" $name $offset]
+    set pins [lsort -real -index 0 [lmap entry [dict get $late_pins $name] {
+      lassign [[lindex $entry 0] getAvgXY] ok x y
+      list $x [arrival [lindex $entry 2]]
+    }]]
+    set times [lmap pin $pins {lindex $pin 1}]
+    set step 0.0
+    foreach west [lrange $times 0 end-1] east [lrange $times 1 end] {
+      set step [expr {max($step, abs($east - $west))}]
+    }
+    set latency [dict get $block_latency $name]
+    lappend lines [format "%s_latency_used_ps %.1f" $name $latency]
+    lappend lines [format "%s_pin_arrival_ps %.1f %.1f" $name [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+    lappend lines [format "%s_pin_skew_ps %.1f" $name [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
+    lappend lines [format "%s_neighbour_step_ps %.1f" $name $step]
+    lappend lines [format "%s_offset_ps %.1f" $name [expr {[tcl::mathop::+ {*}$times] / [llength $times] + $latency - $mean}]]
   }
   foreach master $cts_late_masters {
-    set times [arrivals [macro_clock_pins $master]]
-    lappend lines [format "%s_arrival_ps %.1f %.1f" $master [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+    set late {}
+    foreach entry $macro_leaves {
+      lassign $entry leaf pin
+      if {[get_property [get_cells -of_objects $pin] ref_name] eq $master} {
+        lappend late [expr {[arrival $pin] - [dict get $macro_targets [$leaf getName]]}]
+      }
+    }
+    lappend lines [format "%s_from_target_ps %.1f %.1f" $master [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late]]
   }
   return $lines
 }
-
-# long clock leaf nets split as in the tile, 45 ps at the placement estimate
-# for the 60 ps limit at TT
-set clock_slew_repair_ps 45
-source flow/clock_split.tcl
-detailed_placement
-estimate_parasitics -placement
 
 set prefix $out/reports/cts
 report_clock_skew -setup -digits 1 > $prefix\_skew.rpt
@@ -416,7 +555,7 @@ puts $summary "setup_violations [sta::endpoint_violation_count max]"
 puts $summary "hold_violations [sta::endpoint_violation_count min]"
 puts $summary "hold_buffers $hold_buffers"
 puts $summary "cell_area_um2 [format %.0f [standard_cell_area]]"
-puts $summary "late_clock_pins [llength $late_pins]"
+puts $summary "late_clock_pins [llength [concat {*}[dict values $late_pins]]]"
 foreach line $tree_balance {
   puts $summary $line
 }

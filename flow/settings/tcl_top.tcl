@@ -51,18 +51,23 @@ set scan_chains_per_clock {core_clk 16; rx_clk 8}
 set scan_lane_pattern {g_lane\[(\d+)\]}
 
 # clock tree
-# the SRAMs join the register tree afterwards, since the tree builder would clock them with the tiles
+# the SRAMs and tiles join the register tree afterwards, each on a tree of its own
 set cts_late_masters {fakeram7_128x64 fakeregfile_128x64}
 # both clock ports sit on the south edge, far from the tree's root
 set cts_root_ports {core_clk rx_clk}
-# a tile clock pin above 100 fF is more than a leaf buffer drives, so it gets a BUFx24 (SLVT, the fastest) of its own
-set cts_block_pin_cap_max 100
-set cts_block_pin_driver BUFx24_ASAP7_75t_SL
-# the tiles' root buffer taps the tree within 150 um of itself, about one tile pitch
-set cts_tap_reach 150
-# the register tree takes up to ten BUFx12f (about 20 ps each) when the tiles' pins arrive late
-set cts_delay_stage 20
-set cts_max_delay_stages 10
+# the tile tree's stages are mostly cell delay at 60 um (33 ps a stage), so
+# its BUFx16f stand up to 120 um apart, about one tile pitch
+set cts_block_buffer BUFx16f_ASAP7_75t_L
+set cts_block_segment 120
+# an SRAM clock pin takes 25 fF
+set cts_macro_buffer BUFx8_ASAP7_75t_L
+# taps lie within 200 um of the tree they feed, which reaches the upper levels
+# of the register tree from every SRAM. a BUFx4 delay buffer (about 25 ps)
+# goes in front of a tree that is more than 8 ps early.
+set cts_tap_reach 200
+set cts_delay_buffer BUFx4_ASAP7_75t_L
+set cts_delay_stage 16
+set cts_max_delay_stages 12
 
 # hold repair
 # the delay cells that the platform bars halve the hold buffers (4,000 against 9,000 with BUFx2 alone)

@@ -430,11 +430,12 @@ dict for {name root} $tile_roots {
   delay_to_target $input $pins [expr {$register_mean - $latency}] clktile_$name
 }
 
-# each SRAM's clock pins aim at the mean arrival of the registers that launch
-# its worst hold paths, or at the registers' mean where none does. the SRAMs
-# are first clocked at the registers' mean, since an unclocked SRAM has no
-# paths. names are collected before any arrival is read, because a later
-# timing query frees the paths (a crash in openroad otherwise).
+# each SRAM's clock pins aim at the earliest register that launches one of
+# its worst hold paths, or at the registers' mean where none does. hold binds
+# at the SRAM inputs, which keep about 30 ps of setup at SS. the SRAMs are
+# first clocked at the registers' mean, since an unclocked SRAM has no paths.
+# names are collected before any arrival is read, because a later timing
+# query frees the paths (a crash in openroad otherwise).
 proc launching_registers {cell} {
   set inputs [get_pins -of_objects $cell -filter "direction == input"]
   set names [lmap path [find_timing_paths -to $inputs -path_delay min -group_path_count 5000 -endpoint_path_count 50 -unique_paths_to_endpoint] {
@@ -459,10 +460,10 @@ set macro_targets {}
 foreach entry $macro_leaves {
   lassign $entry leaf pin net_name
   set launching [launching_registers [get_cells -of_objects $pin]]
-  set target [expr {[llength $launching] ? [mean_arrival $launching] : $register_mean}]
+  set target [expr {[llength $launching] ? [tcl::mathfunc::min {*}[lmap start $launching {arrival $start}]] : $register_mean}]
   dict set macro_targets [$leaf getName] $target
   set tap [tap_by_arrival [$leaf findITerm A] [list $pin] $target $net_name $cts_tap_reach [$leaf getName]]
-  puts [format "%s tapped on %s, target %.1f ps from %d launching registers" [$leaf getName] [get_full_name $tap] $target [llength $launching]]
+  puts [format "%s tapped on %s, target %.1f ps, the earliest of %d launching registers" [$leaf getName] [get_full_name $tap] $target [llength $launching]]
   delay_to_target [$leaf findITerm A] [list $pin] $target [$leaf getName]
 }
 detailed_placement

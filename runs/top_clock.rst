@@ -61,8 +61,8 @@ the row and the tile registers' offset from the top registers' mean, and it
 fails above 10 ps between neighbours or 50 ps of offset (the port-register
 window of 5% of the period). It failed on top-c1 (34.3 ps between tiles 2
 and 3 at SS), on top-r1's tree database (33.7 ps), and on a missing
-database, and it passed on top-c2 (top-c3 has the same tile tree and reads the same to
-reads its pins 2.7 ps apart):
+database, and it passed on top-c2 (top-c3 has the same tile tree, and its stage
+report reads its pins 2.7 ps apart):
 
 ::
 

@@ -107,4 +107,23 @@ for row in list(block.getRows()):
             margin_rows += 1
 print(f"top_macros: {removed} rows removed under the tile row, {margin_rows} kept in the margins")
 
+# result stages: each tile's request and answer registers stay in a band of
+# the strip under their tile, so that only the collector's side of each stage
+# crosses the row
+band_height = um(settings["result_stage_band"])
+stages = 0
+for index, tile in enumerate(tiles):
+    members = [inst for inst in block.getInsts()
+               if inst.getName().replace("\\", "").startswith(f"g_result[{index}].u_stage.")]
+    if not members:
+        sys.exit(f"top_macros: no result stage registers for tile {index}")
+    region = odb.dbRegion_create(block, f"result_stage_{index}")
+    region.setRegionType("INCLUSIVE")
+    box = tile.getBBox()
+    odb.dbBox_create(region, box.xMin(), band - band_height, box.xMax(), band)
+    for inst in members:
+        region.addInst(inst)
+    stages += len(members)
+print(f"top_macros: {stages} result stage cells kept under their tiles")
+
 design.writeDb(database_path)

@@ -111,12 +111,22 @@ print(f"top_macros: {removed} rows removed under the tile row, {margin_rows} kep
 # the strip under their tile, so that only the collector's side of each stage
 # crosses the row
 band_height = um(settings["result_stage_band"])
+# synthesis names the answer registers after the collector's bus, 48 bits a tile
 stages = 0
+answer = re.compile(r"answer_data\[(\d+)\]_reg")
 for index, tile in enumerate(tiles):
-    members = [inst for inst in block.getInsts()
-               if inst.getName().replace("\\", "").startswith(f"g_result[{index}].u_stage.")]
-    if not members:
-        sys.exit(f"top_macros: no result stage registers for tile {index}")
+    members = []
+    answers = 0
+    for inst in block.getInsts():
+        name = inst.getName().replace("\\", "")
+        match = answer.fullmatch(name)
+        if match and int(match.group(1)) // 48 == index:
+            members.append(inst)
+            answers += 1
+        elif name.startswith(f"g_result[{index}].u_stage."):
+            members.append(inst)
+    if answers != 48 or len(members) == answers:
+        sys.exit(f"top_macros: tile {index} has {answers} answer and {len(members) - answers} request stage cells")
     region = odb.dbRegion_create(block, f"result_stage_{index}")
     region.setRegionType("INCLUSIVE")
     box = tile.getBBox()

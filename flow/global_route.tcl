@@ -18,9 +18,12 @@ set unrepaired [list [sta::worst_slack_cmd max] [sta::total_negative_slack_cmd m
 # hold are repaired again and the moved cells rerouted incrementally. the
 # extracted routed tile read 12 ps worse in setup than this estimate, hence
 # the setup margin.
+# slew is repaired with a margin too, since tile-r3's routed nets read up to
+# 59 pins over the limit where global route had left 8
 global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 15 -skip_last_gasp
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 12
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $prefix\_congestion.rpt

@@ -8,7 +8,14 @@ bench run or flow run that covers it. Runs are the testbench runs of
 come from that review. Findings D1 to D5 were found while the specification
 was written, and D6 by the bench, and they are handled the same way. Findings
 S1 to S6 come from a later reading of the plan, and each was run on the
-design as it stood before anything was changed.
+design as it stood before anything was changed. The register stages of the
+result bus (``runs/result_bus.rst``) were reviewed after the RTL freeze
+against the requirements and the changed sections alone. That review worked
+request and answer alignment, back-to-back reads, credit under
+``link_ready`` back-pressure, resets in mid-readout and the first read after
+a reset through a cycle-accurate simulation of the stages and the collector
+against the design before the change, and found no failing case. Its two
+remarks are E1 and E2.
 
 .. list-table::
    :header-rows: 1
@@ -216,3 +223,19 @@ design as it stood before anything was changed.
        words.
      - ``step4`` (sectors 4, 8 and 12 with 8 empty, and more empty and odd
        sectors); the bench checks the sector number of every word.
+   * - E1
+     - minor
+     - The floorplan section gave the south strip as 45 um in one place and
+       51.84 um in another. Only 51.84 um adds up to the top's die height
+       with the tile of tile-r3 (4.32 + 165.78 + 51.84 = 221.94 um).
+     - The text names one height, taken from the settings.
+     - ``scripts/check_floorplan.py`` on the placed top (die from the
+       tile's abstract).
+   * - E2
+     - minor
+     - The 384 answer registers beside the tiles are clocked every cycle,
+       although a tile's result word changes only after a read.
+     - None. Nothing fails, and a gate on a delayed ``res_read`` would add a
+       clock gate per tile to the top's tree for a small saving in clock
+       power.
+     - Power of the workload run at sign-off.

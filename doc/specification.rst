@@ -651,7 +651,7 @@ tile 0 or out of tile 7, which take about 8 um of M3, M5 and M7 at 46 tracks a
 um after derating, and rows for the buffers of the 257 through-bus ports
 beside them. With 10.8 um margins and no rows there, the port buffers were
 placed in the strip, so each through-bus bit crossed the margin twice and
-global routing overflowed at both ends of the row. A 45 um strip along
+global routing overflowed at both ends of the row. The strip along
 the south holds the SRAMs and the top logic: the cluster-table macros under
 tile 0, near the stream generator, the track-table macros in the middle, and
 the dividers and the result collector in the south-east beside the chain's

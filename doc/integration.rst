@@ -271,10 +271,12 @@ Supply
 The supply is 0.7 V at TT. It enters from bumps on a 50 um pitch with VDD and VSS
 alternating and 16 um pads, every bump whose pad fits on the die, centred on
 it (18 by 4 in top-r1, 20 by 5 from tile-r3's outline on).
-M9 straps 1.6 um wide stand in VDD and VSS pairs on a 25 um pitch, one pair
-under each bump column, so that every pad covers a strap of its own net. M8
-joins the columns, and M7 straps (0.544 um on a 10.8 um pitch) join M6 of the
-tiles and the top logic. The feed points used by the drop analysis and the
+In top-r1, M9 straps 1.6 um wide stood in VDD and VSS pairs on a 25 um
+pitch, one pair under each bump column. From the flow of the grid's redesign
+(``runs/top_ir.rst``) on, M8 and M9 carry 2 um straps on a 6.25 um pair pitch,
+so that every pad covers several straps of its own net, each SRAM has a grid
+of its own from M5 to M7, and M7 straps (0.544 um on a 10.8 um pitch) join M6
+of the tiles and the top logic. The feed points used by the drop analysis and the
 sign-off command, five along each bump's strap 4 um apart, are written by
 ``flow/bumps.py`` to ``signoff/tcl_top_bumps.toml``. The tile's supply pins
 are its M6 straps, 0.288 um wide, with a VDD and VSS pair every 5.4 um over

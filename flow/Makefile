@@ -96,7 +96,7 @@ tile-route: $(TILE)/route.odb
 tile-eco: $(TILE)/eco.odb
 tile-final: $(TILE)/final.odb $(TILE)/final.gds
 
-$(TILE)/cts.hash: FORCE $(TILE)/place.odb cts.tcl clock_split.tcl $(FLOW_COMMON) $(TILE_SETTINGS) $(TILE_SDC)
+$(TILE)/cts.hash: FORCE $(TILE)/place.odb cts.tcl clock_split.tcl scan_reorder.tcl $(FLOW_COMMON) $(TILE_SETTINGS) $(TILE_SDC)
 	$(hash)
 $(TILE)/cts.odb: $(TILE)/cts.hash
 	$(call run,tcl_tile,cts,$(openroad) flow/cts.tcl)

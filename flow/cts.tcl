@@ -225,6 +225,7 @@ foreach pass {1 2} {
   puts [format "leaf sizing, pass %d: mean %.1f ps, %d drivers resized" $pass $target $resized]
 }
 source flow/clock_split.tcl
+source flow/scan_reorder.tcl
 detailed_placement
 estimate_parasitics -placement
 

@@ -121,7 +121,7 @@ foreach gate $gates {
 set free_groups 0
 foreach group [split_group $free_terms] {
   set inst [odb::dbInst_create $block [leaf_master BUF [llength $group]] clkleaf_$free_groups]
-  set net [odb::dbNet_create $block clkleaf_$free_groups]
+  set net [odb::dbNet_create $block clkleaf_net_$free_groups]
   $net setSigType CLOCK
   [$inst findITerm A] connect $root_net
   [$inst findITerm Y] connect $net

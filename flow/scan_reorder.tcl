@@ -127,8 +127,9 @@ proc nearest_walk {flops point {last ""}} {
 
 # groups in the order of the tree
 # the next group is the one that shares the longest clock path with the
-# current group, the nearest among those. the group of the flop nearest the
-# scan output comes last.
+# current group. the branches toward the group of the flop nearest the scan
+# output are held back, so the chain closes on that group without a long
+# last link, and the nearest group is taken among the rest.
 proc reorder_chain {flops start_point end_point} {
   foreach flop $flops {
     dict lappend groups [leaf_net $flop] $flop
@@ -165,10 +166,13 @@ proc reorder_chain {flops start_point end_point} {
     set best ""
     foreach net $left {
       set depth [shared_depth $current $path($net)]
+      set toward [shared_depth $path($end_group) $path($net)]
       set gap [distance $point $centre($net)]
-      if {$best eq "" || $depth > $best_depth || ($depth == $best_depth && $gap < $best_distance)} {
+      if {$best eq "" || $depth > $best_depth || ($depth == $best_depth && ($toward < $best_toward
+          || ($toward == $best_toward && $gap < $best_distance)))} {
         set best $net
         set best_depth $depth
+        set best_toward $toward
         set best_distance $gap
       }
     }

@@ -156,6 +156,39 @@ Commits name the tree that the run used.
      - 78,766
      - 10,126
      - :doc:`tile_clock_r3`
+   * - tile-g4
+     - tile
+     - global route, first scan order
+     - +7.9
+     - 0
+     - +3.9
+     - 0
+     - not routed
+     - 75,983
+     - 9,923
+     - :doc:`tile_scan_order`
+   * - tile-c5
+     - tile
+     - clock tree, scan chains along the tree
+     - +2.0
+     - 0
+     - +10.1
+     - not routed
+     - not routed
+     - 75,191
+     - 9,862
+     - :doc:`tile_scan_order`
+   * - tile-g5
+     - tile
+     - global route, hold at SS and FF
+     - +6.3
+     - 0
+     - +5.1
+     - 0
+     - not routed
+     - 75,968
+     - 9,923
+     - :doc:`tile_scan_order`
    * - top-p2
      - top
      - detailed placement

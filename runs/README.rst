@@ -189,6 +189,39 @@ Commits name the tree that the run used.
      - 75,968
      - 9,923
      - :doc:`tile_scan_order`
+   * - tile-p5
+     - tile
+     - detailed placement, outline of the RTL freeze
+     - +12.4
+     - 0
+     - +10.6
+     - not routed
+     - not routed
+     - 70,401
+     - 9,172
+     - :doc:`tile_route_r3`
+   * - tile-r3a
+     - tile
+     - detailed route of tile-g3, stopped in the ECO stage (58 slew misses)
+     - -2.3
+     - ---
+     - -1.3
+     - 0
+     - 0
+     - ---
+     - ---
+     - :doc:`tile_route_r3`
+   * - top-g5
+     - top
+     - global route on the new outline, tile views of tile-r3's global route
+     - -201.9
+     - -10,583
+     - -28.6
+     - 0
+     - not routed
+     - ---
+     - ---
+     - :doc:`top_r3`
    * - top-p2
      - top
      - detailed placement

@@ -211,6 +211,18 @@ Commits name the tree that the run used.
      - ---
      - ---
      - :doc:`tile_route_r3`
+   * - tile-r3
+     - tile
+     - detailed route with the scan order, stopped in the ECO stage (7 slew
+       misses on scan-enable pins)
+     - +3.8
+     - ---
+     - -0.5
+     - 0
+     - 0
+     - ---
+     - ---
+     - :doc:`tile_route_r3`
    * - top-g5
      - top
      - global route on the new outline, tile views of tile-r3's global route

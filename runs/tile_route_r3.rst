@@ -44,3 +44,20 @@ Run tile-r3 is the flow of commit 33f38e8 from the clock tree on: the clock
 structure, the scan chains reordered along the tree, and global route with
 the slew margin (+6.3 ps setup, +5.1 ps hold, no pin over the slew limit, no
 overflow, as in tile-g5).
+Detailed routing took 27 minutes (eight threads) and ended with no
+violation. The ECO stage then stopped on seven scan-enable pins of copied
+clock gates, whose net the Vt swap of its BUFx24 driver could not bring
+under the limit, with hold at -0.5 ps (FF)::
+
+   eco: before setup_wns_ps 3.8 hold_wns_ps -0.5 slew_violators 7
+   eco: swap wire9139 BUFx24_ASAP7_75t_L -> BUFx24_ASAP7_75t_SL
+   eco: after setup_wns_ps 3.8 hold_wns_ps -0.5 slew_violators 7
+   Error: eco.tcl, 79 eco: pins still over the slew limit:
+   {g_slice[0].u_slice.g_track[0].u_load_gate.u_icg_16/SE} ...
+
+The scan-enable net reaches the 1,041 gate copies through buffers that the
+tree stage adds with a 25% slew margin, and routing on it lengthened seven
+branches past the limit. Mending it needs buffers on the routed database (an
+ECO round with incremental routing) or more margin on the enable nets at the
+tree. Tile-r3 has no final database, views or sign-off run yet, so tile-r2
+stays the signed-off tile.

@@ -65,6 +65,6 @@ routing: the stage reroutes the whole design after repair (GRT-0229), and the
 placement repair's buffers on the long row nets then drive wires longer than
 those they were sized for.
 
-Detailed routing of top-r3 was not finished when this record was written.
+Detailed routing of top-r3 was stopped in its first pass, unfinished.
 Nothing of top-g5 or top-r3 was run through sign-off, the IR analysis or flat
 timing.

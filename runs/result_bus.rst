@@ -97,8 +97,8 @@ three in the collector, and the bench caught all five. The survivors
 are the scheduler's ``pass_set`` reset value and the tile load's
 ``word_valid`` stuck at 1 in the configuration stage at the top, and bit 5 of
 the column sum's reset constant and the tile load's ``track_stage`` stuck at
-1 in the tile, all four present before this change. The lock check was not
-applicable in this tree, which has no ``../shared/lock``.
+1 in the tile, all four present before this change. The lock check had
+nothing to compare in that run.
 
 Not yet run: the layout. The stages must be placed under their tiles, which
 the floorplan does not do yet, and the top's timing, gate simulation and

@@ -1,5 +1,6 @@
 CI_OUT := build/ci
 JOBS := 8
+CI_JOBS := 6
 
 .PHONY: all test test-model test-function test-fifo test-flow test-early test-floorplan cases place tile-place top-place layout signoff views
 .PHONY: own-checks check-scan check-scan-tile check-scan-top check-reset check-reset-tile check-reset-top
@@ -50,22 +51,24 @@ views: layout
 cases:
 	python3 model/make_cases.py
 
-# the checks that run on every landing
+# the checks that run on every landing. the function checks and the flow
+# share the machine (make -j 2 test): the flow's stages run one at a time at
+# eight threads, and the sign-off runs take CI_JOBS
 test: test-model test-function test-fifo test-flow test-early test-floorplan
 
 test-model:
 	python3 -m pytest -q tests
 
 test-function:
-	signoff run signoff/tcl_top.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out $(CI_OUT)/tcl_top_function
-	signoff run signoff/tcl_tile.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out $(CI_OUT)/tcl_tile_function
+	signoff run signoff/tcl_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/tcl_top_function
+	signoff run signoff/tcl_tile.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/tcl_tile_function
 
 # highest receive FIFO occupancy per rx_clk phase step, from a monitor bound into each FIFO
 test-fifo:
 	python3 tests/fifo_peak/run.py
 
 test-flow:
-	$(MAKE) -C flow tile-place tile-views top-synth TILE_VIEW_SOURCE=place
+	$(MAKE) -j1 -C flow tile-place tile-views top-synth TILE_VIEW_SOURCE=place
 
 test-early: test-flow
 	signoff run signoff/tcl_tile.toml --early build/tcl_tile/global_place.odb -j $(JOBS) --out $(CI_OUT)/tcl_tile_early

@@ -2,6 +2,7 @@ ROOT := ..
 BUILD := $(ROOT)/build
 TILE := $(BUILD)/tcl_tile
 TOP := $(BUILD)/tcl_top
+TOP_ECO := $(TOP)/eco
 
 FLOW_COMMON := platform.tcl common.tcl settings.py stage.sh
 PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
@@ -29,6 +30,8 @@ endef
 
 # run DESIGN STAGE COMMAND from the repository root; STAGE names the database that a report reads
 run = cd $(ROOT) && DESIGN=$(1) OUT=build/$(1) STAGE=$(2) flow/stage.sh $(2) $(3)
+# the same in a folder other than the design's: DESIGN OUT STAGE COMMAND
+run_in = cd $(ROOT) && DESIGN=$(1) OUT=$(2) STAGE=$(3) flow/stage.sh $(3) $(4)
 openroad = openroad -no_splash -exit
 python = openroad -python -exit
 
@@ -210,10 +213,11 @@ $(TOP)/reports/place_summary.txt: $(TOP)/report_place.hash
 top-check: $(TOP)/place.odb
 	cd $(ROOT) && $(python) scripts/check_floorplan.py tcl_top build/tcl_top/place.odb
 
-.PHONY: top-cts top-groute top-route top-gds top-bumps top-final top-views
+.PHONY: top-cts top-groute top-route top-eco top-gds top-bumps top-final top-views
 top-cts: $(TOP)/cts.odb
 top-groute: $(TOP)/groute.odb
 top-route: $(TOP)/final.odb
+top-eco: $(TOP_ECO)/eco.odb
 top-gds: $(TOP)/final.gds
 top-bumps: $(TOP)/bumps_VDD.loc
 top-final: $(TOP)/reports/final_summary.txt
@@ -238,7 +242,23 @@ $(TOP)/route.odb: $(TOP)/route.hash
 	@grep -E "DRT-0199|DRT-0267" $(TOP)/logs/route.log | tail -n 2
 	@cat $(TOP)/reports/route_summary.txt
 
-$(TOP)/fill.hash: FORCE $(TOP)/route.odb top_fill.tcl $(FLOW_COMMON) $(TOP_SETTINGS)
+# ECO round on the routed top. threshold swaps for setup are found on the
+# extracted wires (eco_vt.tcl) and made on the routed database as the router
+# wrote it (eco_apply.py); the tile's slew and hold round (eco.tcl,
+# eco_route.tcl, eco_check.tcl) then runs on the swapped database in a folder
+# of its own, eco/, whose route.odb that database is.
+$(TOP)/eco.hash: FORCE $(TOP)/route.odb eco_vt.tcl eco_apply.py eco.tcl eco_route.tcl eco_check.tcl extract.tcl $(FLOW_COMMON) $(TOP_SETTINGS) $(TOP_SDC)
+	$(hash)
+$(TOP_ECO)/eco.odb: $(TOP)/eco.hash
+	$(call run,tcl_top,eco_vt,$(openroad) flow/eco_vt.tcl)
+	mkdir -p $(TOP_ECO)
+	$(call run,tcl_top,eco_apply,$(python) flow/eco_apply.py build/tcl_top/route.odb build/tcl_top/eco_swaps.txt build/tcl_top/eco/route.odb)
+	$(call run_in,tcl_top,build/tcl_top/eco,eco,$(openroad) flow/eco.tcl)
+	$(call run_in,tcl_top,build/tcl_top/eco,eco_route,$(openroad) flow/eco_route.tcl)
+	$(call run_in,tcl_top,build/tcl_top/eco,eco_check,$(openroad) flow/eco_check.tcl)
+	@cat $(TOP)/reports/eco_vt.txt $(TOP_ECO)/reports/eco.txt
+
+$(TOP)/fill.hash: FORCE $(TOP_ECO)/eco.odb top_fill.tcl $(FLOW_COMMON) $(TOP_SETTINGS)
 	$(hash)
 $(TOP)/final.odb: $(TOP)/fill.hash
 	$(call run,tcl_top,fill,$(openroad) flow/top_fill.tcl)

@@ -1,5 +1,6 @@
 source flow/common.tcl
-open_stage $out/route.odb
+# the routed database after the ECO round (eco/eco.odb)
+open_stage $out/eco/eco.odb
 
 # filler cells only: decap placed after routing can break spacing to wires
 filler_placement $fill_cells

@@ -1,3 +1,4 @@
+import math
 import re
 import sys
 
@@ -61,15 +62,22 @@ for tile in tiles:
 if x - channel > core.xMax() or row_y + tiles[0].getMaster().getHeight() > core.yMax():
     sys.exit("top_macros: the tile row does not fit the core")
 
-# cluster table below tile 0, pins (west edge in R0) turned east towards the stream generator
-gap = um(settings["macro_gap"])
+# cluster table along the strip, each SRAM centred at its offset from the first
+# column of the bump array, pins (west edge in R0) turned east towards the
+# logic that writes and reads it
+die_width = block.getDieArea().dx() / dbu
+pitch = float(settings["bump_pitch"])
+columns = math.floor((die_width - float(settings["bump_pad"])) / pitch) + 1
+first_column = (die_width - (columns - 1) * pitch) / 2
 cluster = find(r"u_cluster_table\.g_column\[(\d)\]\.u_sram\.u_macro")
-x = um(settings["tile_row_x"])
-for macro in cluster:
-    place(macro, x, core.yMin(), "MY")
-    x += macro.getMaster().getWidth() + gap
+offsets = [float(value) for value in settings["cluster_table_x"].split()]
+if len(offsets) != len(cluster):
+    sys.exit(f"top_macros: {len(offsets)} cluster_table_x offsets for {len(cluster)} SRAMs")
+for macro, offset in zip(cluster, offsets):
+    place(macro, um(first_column + offset) - macro.getMaster().getWidth() // 2, core.yMin(), "MY")
 
 # track table at the middle, two macros each side of the load logic, pins facing it
+gap = um(settings["macro_gap"])
 track = find(r"u_track_table\.g_macro\[(\d)\]\.u_sram\.u_macro")
 middle = (core.xMin() + core.xMax()) // 2
 width = track[0].getMaster().getWidth()

@@ -18,6 +18,10 @@ set tile_channel 7.992
 set tile_halo 2.0
 set macro_halo 2.0
 set macro_gap 12.0
+# cluster-table SRAMs, one to a bump pitch, each centred midway between a VDD
+# and a VSS column of the strip's one bump row (offsets in um east of the
+# first column). packed at 20 um they read up to 2.5% at the columns
+set cluster_table_x {25 75 125 175}
 # the result and load stages of each tile sit in this band of the strip under it, above the SRAMs
 set tile_stage_band 10.0
 

@@ -1,6 +1,9 @@
 # the top's global route stage; the tile's is flow/global_route.tcl
 source flow/common.tcl
-open_stage $out/cts.odb
+# hold is repaired at FF as well as SS: with SS alone, top-r6 routed with
+# -69.8 ps of hold at FF on 1,125 endpoints, mostly load-stage registers into
+# the tiles, whose clock pins lead those registers by 80 ps at SS but 24 ps at FF
+open_stage $out/cts.odb {SS FF}
 set ::clock_tree_built 1
 read_flow_constraints
 set_propagated_clock [all_clocks]
@@ -11,7 +14,9 @@ proc repair_hold {} {
     unset_dont_use [get_lib_cells $::hold_delay_cells]
   }
   set percent [expr {[info exists ::hold_buffer_percent] ? $::hold_buffer_percent : 20}]
-  repair_timing -hold -hold_margin 10 -max_buffer_percent $percent
+  # routed clock wires moved hold by up to 25 ps against this stage's estimate
+  # in top-r6 (+3.8 ps here, -21.6 ps at SS once routed), so the margin is 20 ps
+  repair_timing -hold -hold_margin 20 -max_buffer_percent $percent
 }
 
 # layers and the platform's capacity derating

@@ -243,13 +243,15 @@ $(TOP)/route.odb: $(TOP)/route.hash
 	@cat $(TOP)/reports/route_summary.txt
 
 # ECO round on the routed top. threshold swaps for setup are found on the
-# extracted wires (eco_vt.tcl) and made on the routed database as the router
+# extracted wires (eco_extract.tcl, eco_vt.tcl) and made on the routed database as the router
 # wrote it (eco_apply.py); the tile's slew and hold round (eco.tcl,
 # eco_route.tcl, eco_check.tcl) then runs on the swapped database in a folder
 # of its own, eco/, whose route.odb that database is.
-$(TOP)/eco.hash: FORCE $(TOP)/route.odb eco_vt.tcl eco_apply.py eco.tcl eco_route.tcl eco_check.tcl extract.tcl $(FLOW_COMMON) $(TOP_SETTINGS) $(TOP_SDC)
+$(TOP)/eco.hash: FORCE $(TOP)/route.odb eco_extract.tcl eco_vt.tcl eco_apply.py eco.tcl eco_route.tcl eco_check.tcl extract.tcl $(FLOW_COMMON) $(TOP_SETTINGS) $(TOP_SDC)
 	$(hash)
 $(TOP_ECO)/eco.odb: $(TOP)/eco.hash
+	rm -f $(TOP)/eco_vt.spef
+	$(call run,tcl_top,eco_extract,$(openroad) flow/eco_extract.tcl)
 	$(call run,tcl_top,eco_vt,$(openroad) flow/eco_vt.tcl)
 	mkdir -p $(TOP_ECO)
 	$(call run,tcl_top,eco_apply,$(python) flow/eco_apply.py build/tcl_top/route.odb build/tcl_top/eco_swaps.txt build/tcl_top/eco/route.odb)

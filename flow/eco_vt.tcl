@@ -6,17 +6,23 @@
 # wire changes. a swap that takes the cell's output below the hold floor at FF
 # is undone, and the cell is not tried again.
 #
-# extraction drops the router's patches from the session's database, so this
-# session only finds and checks the swaps and lists them (eco_swaps.txt);
-# eco_apply.py makes them on the routed database as the router wrote it.
+# the parasitics come from eco_extract.tcl, run just before. extraction drops
+# the router's patches from the session's database, so this session only
+# finds and checks the swaps and lists them (eco_swaps.txt); eco_apply.py
+# makes them on the routed database as the router wrote it.
 #
 # the session has no stop of its own: the next session of the round (eco.tcl)
 # reads the swapped database and stops on negative setup slack, and the last
 # (eco_check.tcl) on negative setup or hold slack.
 source flow/common.tcl
-source flow/extract.tcl
+set spef $out/eco_vt.spef
+if {![file exists $spef]} {
+  error "eco_vt: no $spef; eco_extract.tcl writes it"
+}
 open_stage $out/route.odb {SS FF}
-extract_routed $out/eco_vt.spef {SS FF}
+foreach corner {SS FF} {
+  read_spef -corner $corner $spef
+}
 set ::clock_tree_built 1
 read_flow_constraints
 set_propagated_clock [all_clocks]

@@ -36,12 +36,25 @@ set setup_margin_ps [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SE
 set paths_per_pass 300
 set max_passes 60
 
+# figures from the path search: after a swap, the timer's cached worst slack
+# read -683 ps on top-r6 where its worst path had -36.8 ps
 proc wns {min_max} {
-  return [sta::time_sta_ui [sta::worst_slack_cmd $min_max]]
+  set worst ""
+  foreach end [find_timing_paths -path_delay $min_max -group_path_count 1 -sort_by_slack] {
+    set slack [get_property $end slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
 }
 
 proc tns {} {
-  return [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+  set total 0.0
+  foreach end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+    set total [expr {$total + [get_property $end slack]}]
+  }
+  return $total
 }
 
 # hold may not fall below zero, or below its value before the round if that
@@ -122,8 +135,9 @@ while {$pass < $max_passes} {
       continue
     }
     $best swapMaster $new_master
-    # undo a swap that takes the cell's output below the hold floor
-    set slack [get_property $best_pin slack_min]
+    # undo a swap that takes a path through the cell below the hold floor
+    set hold_paths [find_timing_paths -path_delay min -through $best_pin -group_path_count 1]
+    set slack [expr {[llength $hold_paths] ? [get_property [lindex $hold_paths 0] slack] : "INF"}]
     if {$slack ne "INF" && $slack < $hold_floor_ps} {
       $best swapMaster [$db findMaster $old]
       puts $report "undone $name $old $new: hold below [format %.1f $hold_floor_ps] ps"

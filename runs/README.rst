@@ -501,15 +501,37 @@ Commits name the tree that the run used.
      - :doc:`top_r5`
    * - top-r6
      - top
-     - detailed route of top-g9: 23,067 and 2,974 violations after the first two iterations (top-r5: 24,398 and 3,995); unfinished, no result
-     - ---
-     - ---
-     - ---
+     - detailed route of top-g9 and fill, flow's final report (hold at FF never repaired)
+     - -46.2
+     - -473
+     - -69.8 (FF)
+     - 0
      - 0
      - ---
      - ---
+     - :doc:`top_r6`
+   * - top-ir-sram A
+     - top
+     - detailed placement, cluster-table SRAMs one to a bump pitch (taken); flow's drop 1.70% VDD, 1.59% VSS
+     - +7.2
+     - 0
+     - +14.9
+     - not routed
+     - not routed
+     - 48,561
      - ---
-     - :doc:`top_r5`
+     - :doc:`top_ir_sram`
+   * - top-ir-sram B
+     - top
+     - detailed placement, cluster-table SRAMs in two pairs; flow's drop 2.40% VDD, 2.03% VSS
+     - +1.9
+     - 0
+     - +14.5
+     - not routed
+     - not routed
+     - 48,807
+     - ---
+     - :doc:`top_ir_sram`
    * - top-p2
      - top
      - detailed placement

@@ -79,6 +79,26 @@ clock gates (worst 340 ps against 320 ps) and one repeater input.
 The flow's drop analysis on the routed top at the tool's default activity
 reads 18.0 mV on VDD (2.57%) and 15.6 mV on VSS (2.23%).
 
+Sign-off power and drop
+-----------------------
+
+The sign-off command's power and drop checks alone were run on top-r6
+(``signoff run signoff/tcl_top.toml --only power,ir -j 4``, with the feed
+points that ``make top-bumps`` wrote from its final database). Both passed::
+
+    PASS  power        4 of 4 items passed, 436 s
+    ir pass 1.3749 % (at most 1.9), 9.62 mV at u_cluster_table.g_column[0].u_sram.u_macro (25.78, 20.88)
+    ir pass 1.5654 % (at most 1.9), 11 mV at u_cluster_table.g_column[2].u_sram.u_macro (66.388, 21.264)
+    figures: power_mw=263.67
+
+The first line is VSS and the second VDD. The workload draws 263.7 mW, of
+which the tiles and SRAMs take 233.7 mW and the top's own cells 30 mW, so the
+flow's analysis at the tool's default activity (18.0 and 15.6 mV) overstates
+the strip's current. The worst points are the cluster-table SRAMs that the
+flow's analysis named, so the spread placement of top-r7 is kept for its
+margin. The pending row for the top's drop was removed, since the check
+fails while a pending row names an item that passes.
+
 Changes taken into top-r7
 -------------------------
 

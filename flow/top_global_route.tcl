@@ -14,9 +14,9 @@ proc repair_hold {} {
     unset_dont_use [get_lib_cells $::hold_delay_cells]
   }
   set percent [expr {[info exists ::hold_buffer_percent] ? $::hold_buffer_percent : 20}]
-  # routed clock wires moved hold by up to 25 ps against this stage's estimate
-  # in top-r6 (+3.8 ps here, -21.6 ps at SS once routed), so the margin is 20 ps
-  repair_timing -hold -hold_margin 20 -max_buffer_percent $percent
+  # a 20 ps margin at both corners put 12,928 endpoints under it, and its
+  # repair had not ended after an hour; at 10 ps, 2,009 took 1,378 buffers
+  repair_timing -hold -hold_margin 10 -max_buffer_percent $percent
 }
 
 # layers and the platform's capacity derating

@@ -244,21 +244,27 @@ $(TOP)/route.odb: $(TOP)/route.hash
 
 # ECO round on the routed top. threshold swaps for setup are found on the
 # extracted wires (eco_extract.tcl, eco_vt.tcl) and made on the routed database as the router
-# wrote it (eco_apply.py); the tile's slew and hold round (eco.tcl,
-# eco_route.tcl, eco_check.tcl) then runs on the swapped database in a folder
-# of its own, eco/, whose route.odb that database is.
+# wrote it (eco_apply.py). the tile's slew and hold round (eco.tcl,
+# eco_route.tcl) then runs twice, in eco_1/ on the swapped database and in
+# eco/ on the result, and eco_check.tcl judges the second. a round puts one
+# delay buffer before an endpoint, and routing moved hold by up to 25 ps
+# against global route in top-r6.
 $(TOP)/eco.hash: FORCE $(TOP)/route.odb eco_extract.tcl eco_vt.tcl eco_apply.py eco.tcl eco_route.tcl eco_check.tcl extract.tcl $(FLOW_COMMON) $(TOP_SETTINGS) $(TOP_SDC)
 	$(hash)
 $(TOP_ECO)/eco.odb: $(TOP)/eco.hash
 	rm -f $(TOP)/eco_vt.spef
 	$(call run,tcl_top,eco_extract,$(openroad) flow/eco_extract.tcl)
 	$(call run,tcl_top,eco_vt,$(openroad) flow/eco_vt.tcl)
-	mkdir -p $(TOP_ECO)
-	$(call run,tcl_top,eco_apply,$(python) flow/eco_apply.py build/tcl_top/route.odb build/tcl_top/eco_swaps.txt build/tcl_top/eco/route.odb)
+	rm -rf $(TOP)/eco_1 $(TOP_ECO)
+	mkdir -p $(TOP)/eco_1 $(TOP_ECO)
+	$(call run,tcl_top,eco_apply,$(python) flow/eco_apply.py build/tcl_top/route.odb build/tcl_top/eco_swaps.txt build/tcl_top/eco_1/route.odb)
+	$(call run_in,tcl_top,build/tcl_top/eco_1,eco,$(openroad) flow/eco.tcl)
+	$(call run_in,tcl_top,build/tcl_top/eco_1,eco_route,$(openroad) flow/eco_route.tcl)
+	cp $(TOP)/eco_1/eco.odb $(TOP_ECO)/route.odb
 	$(call run_in,tcl_top,build/tcl_top/eco,eco,$(openroad) flow/eco.tcl)
 	$(call run_in,tcl_top,build/tcl_top/eco,eco_route,$(openroad) flow/eco_route.tcl)
 	$(call run_in,tcl_top,build/tcl_top/eco,eco_check,$(openroad) flow/eco_check.tcl)
-	@cat $(TOP)/reports/eco_vt.txt $(TOP_ECO)/reports/eco.txt
+	@cat $(TOP)/reports/eco_vt.txt $(TOP)/eco_1/reports/eco.txt $(TOP_ECO)/reports/eco.txt
 
 $(TOP)/fill.hash: FORCE $(TOP_ECO)/eco.odb top_fill.tcl $(FLOW_COMMON) $(TOP_SETTINGS)
 	$(hash)

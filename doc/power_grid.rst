@@ -296,9 +296,23 @@ SRAM of column 0 (14.2 mV at 25.8, 20.9 um). VDD reads 16.3 mV in the logic
 at (52.6, 30.0) um and 16.2 mV at the SRAM of column 2 (66.4, 21.3 um), right
 under the strip's VSS bump at (66.94, 10.97) um. The strip has one bump row, so each net has a bump every 100 um
 along it, and whichever net's bump lands over the cluster table, the other
-net carries that table's current 40 to 50 um through M8 and M9. The remedies
-left lie outside the grid: the cluster-table SRAMs spread along the strip, or
-a measured SRAM power in place of the 4 mW allowance.
+net carries that table's current 40 to 50 um through M8 and M9.
+
+The cluster-table SRAMs are therefore spread along the strip, one to a bump
+pitch, each centred midway between a VDD and a VSS bump column
+(``cluster_table_x`` in ``flow/settings/tcl_top.tcl``, centres 25, 75, 125
+and 175 um east of the first column). Each SRAM then has a bump of each net
+25 um away, and no bump feeds more than two of them. On a placed top with the
+present grid, the flow's analysis read 1.70% (VDD) and 1.59% (VSS) against
+2.53% and 2.20% with the table packed at the west end, and the worst points
+moved to the track-table SRAMs (``runs/top_ir_sram.rst``). Two pairs within
+the old span read 2.40% and 2.03%, because two SRAMs still flanked one bump
+column.
+
+The sign-off command reads far less than the flow's analysis, because the
+workload draws less in the top's own cells than the tool's default activity.
+On routed top-r6, with the table still packed, it read 1.57% (VDD, at the
+SRAM of column 2) and 1.37% (VSS, column 0) at 263.7 mW (``runs/top_r6.rst``).
 
 .. image:: images/top_ir_place_vdd.png
    :width: 600

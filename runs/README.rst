@@ -510,6 +510,39 @@ Commits name the tree that the run used.
      - ---
      - ---
      - :doc:`top_r6`
+   * - top-c9
+     - top
+     - clock tree of top-r7 (cluster table spread), register tree 456 to 638 ps
+     - -13.9
+     - -29
+     - +6.8
+     - not routed
+     - not routed
+     - ---
+     - 8,548
+     - :doc:`top_r7`
+   * - top-g10
+     - top
+     - global route of top-r7, hold at SS and FF with a 10 ps margin (20 ps stopped after an hour)
+     - -11.3
+     - -55
+     - +3.6
+     - 0
+     - not routed
+     - ---
+     - 8,858
+     - :doc:`top_r7`
+   * - top-r7
+     - top
+     - detailed route of top-g10 and the ECO stage, which stopped on negative setup; final report on the swapped database
+     - -49.3
+     - -101
+     - -27.6 (FF)
+     - 0
+     - 0
+     - ---
+     - ---
+     - :doc:`top_r7`
    * - top-ir-sram A
      - top
      - detailed placement, cluster-table SRAMs one to a bump pitch (taken); flow's drop 1.70% VDD, 1.59% VSS

@@ -2,6 +2,7 @@ CI_OUT := build/ci
 JOBS := 8
 CI_JOBS := 6
 
+.PHONY: signoff-tile signoff-top
 .PHONY: all test test-model test-function test-fifo test-flow test-early test-floorplan cases place tile-place top-place layout signoff views
 .PHONY: own-checks check-scan check-scan-tile check-scan-top check-reset check-reset-tile check-reset-top
 .PHONY: check-vt check-vt-tile check-vt-top check-floorplan unit-cells
@@ -23,12 +24,24 @@ layout:
 	$(MAKE) -C flow tile-final tile-views
 	$(MAKE) -C flow top-gds top-final
 
-# sign-off of every level, recorded in runs/signoff.csv, then the own checks
-signoff: layout
-	signoff run signoff/tcl_tile.toml -j $(JOBS) --record --out build/signoff/tcl_tile
-	signoff run signoff/tcl_top.toml -j $(JOBS) --record --out build/signoff/tcl_top
+# sign-off of every level, recorded in runs/signoff.csv, then the own checks.
+# once the tile's views exist, its sign-off run goes beside the top's layout
+# (the top reads only the tile's views and stream), which saves the tile's
+# sign-off time from the whole run; the tile's run takes TILE_JOBS threads
+# beside the top flow's eight.
+TILE_JOBS := 6
+signoff:
+	$(MAKE) -C flow tile-final tile-views
+	$(MAKE) -j 2 signoff-tile signoff-top
 	$(MAKE) flat-timing
 	$(MAKE) own-checks
+
+signoff-tile:
+	signoff run signoff/tcl_tile.toml -j $(TILE_JOBS) --record --out build/signoff/tcl_tile
+
+signoff-top:
+	$(MAKE) -C flow top-gds top-final
+	signoff run signoff/tcl_top.toml -j $(JOBS) --record --out build/signoff/tcl_top
 
 # hand-off views of both levels: stream, gate netlist, abstract, Liberty and
 # SPEF per corner, SDC per mode

@@ -189,6 +189,143 @@ detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# trunk balanced by delay
+# over the 980 um strip the tree builder's trunk reached the leaf drivers from
+# 459 to 649 ps at SS (top-c9): its branches differ by up to five buffer
+# levels, and the early ones held the collector's capture registers 85 ps
+# before the mean. every leaf driver is brought up to the latest one's input
+# arrival: each trunk buffer gets, in front of its input, as many delay
+# buffers as the earliest leaf below it can take, from the root down, so that
+# a delay shared by a whole branch is placed once, at its top. a pass is timed
+# again before the next one, which takes up what the estimate left.
+# the first pass takes a delay buffer's step long (a BUFx4 in front of a trunk
+# buffer adds 20 to 30 ps at SS; at 18 ps the first trial overshot the latest
+# leaf by 76 ps), so that it never overshoots; each later pass uses the step
+# that the pass before it measured, the median over the leaves below new
+# buffers of their added arrival per buffer
+set cts_balance_stage_ps 30
+set cts_balance_passes 5
+
+proc clock_input {inst} {
+  set term [$inst findITerm CLK]
+  return [expr {$term ne "NULL" ? $term : [$inst findITerm A]}]
+}
+
+proc term_pin {term} {
+  return [get_pins [string map {\\ {}} [[$term getInst] getName]]/[[$term getMTerm] getName]]
+}
+
+# the trunk buffer that drives an instance's clock input, or "" at the port
+proc trunk_parent {inst} {
+  set driver [[[clock_input $inst] getNet] getFirstOutput]
+  return [expr {$driver eq "NULL" ? "" : [$driver getInst]}]
+}
+
+proc balance_trunk {port leaves} {
+  global cts_delay_buffer cts_balance_stage_ps cts_balance_passes micron
+  set inserted 0
+  set step $cts_balance_stage_ps
+  set stages_above {}
+  unset -nocomplain arrival
+  for {set pass 1} {$pass <= $cts_balance_passes} {incr pass} {
+    estimate_parasitics -placement
+    set previous [expr {[info exists arrival] ? $arrival : [dict create]}]
+    set arrival {}
+    foreach leaf $leaves {
+      dict set arrival [$leaf getName] [get_property [term_pin [clock_input $leaf]] arrival_max_rise]
+    }
+    # the step that the last pass's buffers gave
+    set steps {}
+    dict for {name count} $stages_above {
+      if {$count > 0} {
+        lappend steps [expr {([dict get $arrival $name] - [dict get $previous $name]) / $count}]
+      }
+    }
+    if {[llength $steps]} {
+      set step [lindex [lsort -real $steps] [expr {[llength $steps] / 2}]]
+      puts [format "trunk balance %s, pass %d: measured step %.1f ps" $port $pass $step]
+      if {$step < 5.0} {
+        error "trunk balance $port: a delay buffer added only [format %.1f $step] ps"
+      }
+    }
+    set stages_above {}
+    set times [dict values $arrival]
+    set target [tcl::mathfunc::max {*}$times]
+    puts [format "trunk balance %s, pass %d: leaf inputs %.1f to %.1f ps, mean %.1f" $port $pass \
+      [tcl::mathfunc::min {*}$times] $target [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+    # room of each trunk buffer: the least that any leaf below it is early; a leaf
+    # driver's own room is its own, since a leaf whose siblings are late can
+    # only be delayed in front of itself
+    set room {}
+    set children {}
+    set roots {}
+    foreach leaf $leaves {
+      set early [expr {$target - [dict get $arrival [$leaf getName]]}]
+      dict set room [$leaf getName] $early
+      set child $leaf
+      set node [trunk_parent $leaf]
+      while {$node ne ""} {
+        set name [$node getName]
+        if {![dict exists $room $name] || $early < [dict get $room $name]} {
+          dict set room $name $early
+        }
+        if {![dict exists $children $name] || [lsearch -exact [dict get $children $name] $child] < 0} {
+          dict lappend children $name $child
+        }
+        set child $node
+        set node [trunk_parent $node]
+      }
+      if {[lsearch -exact $roots $child] < 0} {
+        lappend roots $child
+      }
+    }
+    set stack [lmap root $roots {list $root 0.0}]
+    set placed 0
+    while {[llength $stack]} {
+      lassign [lindex $stack end] node used
+      set stack [lrange $stack 0 end-1]
+      set name [$node getName]
+      if {![dict exists $room $name]} {
+        continue
+      }
+      set stages [expr {int(floor(([dict get $room $name] - $used) / $step))}]
+      if {$stages > 0} {
+        lassign [$node getLocation] x y
+        for {set stage 0} {$stage < $stages} {incr stage} {
+          insert_buffer -buffer_cell $cts_delay_buffer -load_pins [term_pin [clock_input $node]] \
+            -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
+            -buffer_name clkbal_$port\_$inserted -net_name clkbal_$port\_net_$inserted
+          incr inserted
+          incr placed
+        }
+        set used [expr {$used + $stages * $step}]
+      }
+      if {![dict exists $children $name]} {
+        # a leaf driver: its own buffers count toward the measured step
+        dict set stages_above $name [expr {int(round($used / $step))}]
+        continue
+      }
+      foreach child [dict get $children $name] {
+        lappend stack [list $child $used]
+      }
+    }
+    puts "trunk balance $port, pass $pass: $placed delay buffers"
+    if {!$placed} {
+      break
+    }
+  }
+  estimate_parasitics -placement
+  set times [lmap leaf $leaves {get_property [term_pin [clock_input $leaf]] arrival_max_rise}]
+  puts [format "trunk balance %s: %d delay buffers, leaf inputs %.1f to %.1f ps" $port $inserted \
+    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+
+foreach port $cts_root_ports {
+  balance_trunk $port [dict get $leaf_drivers $port]
+}
+detailed_placement
+estimate_parasitics -placement
+
 # leaf drivers sized toward each clock's mean, then long leaf nets split and
 # the scan chains reordered along the tree, as in the tile. 45 ps of slew at
 # the placement estimate keeps the 60 ps limit at TT.
@@ -451,19 +588,37 @@ proc delay_to_target {input sinks target label} {
   puts [format "%s: %d delay buffers, %.1f ps from its target" $label $stages [expr {-$early}]]
 }
 
-# tiles first, from the registers' mean at the slow corner less the tile's own latency
+# tiles first, from the registers' mean at the slow corner less the tile's own
+# latency and an offset. the tile's tree is mostly wire and its own latency
+# shrinks less than the register tree from SS to FF, so a tile balanced at SS
+# clocks its registers about 60 ps after the top's load stages at FF. on routed
+# top-r7 the paths into the tiles kept 59.8 ps of setup at SS and missed hold
+# by 27.6 ps at FF, and the paths out of them kept 115.1 ps of setup and
+# 31.4 ps of hold at FF: 30 ps earlier at SS leaves about 30 ps on each side.
+set cts_block_offset_ps 30
 set register_mean [mean_arrival [register_clock_pins]]
+set root_net [get_nets -of_objects [get_pins -of_objects [get_cells clkbuf_pin_$clock_port*] -filter "direction == output"]]
 dict for {name root} $tile_roots {
   set input [$root findITerm A]
   set pins [lmap entry [dict get $late_pins $name] {lindex $entry 2}]
-  set latency [dict get $block_latency $name]
+  set latency [expr {[dict get $block_latency $name] + $cts_block_offset_ps}]
   set tap [tap_by_arrival $input $pins [expr {$register_mean - $latency}] [lindex [dict get $late_pins $name] 0 1] $cts_tap_reach clktile_$name]
   puts "clktile_$name tapped on [get_full_name $tap]"
 
   # register tree delayed
-  # where even the earliest tap leaves the tiles late, buffers go in front of
-  # the rest of the tree at the tap until the tiles are no longer late
+  # where even the earliest tap leaves the tiles late, the tiles move to the
+  # net of the root buffer, and buffers go in front of the rest of the tree
+  # there until the tiles are no longer late. at the root the delay reaches
+  # every register; at a branch net below it (top-c10 tapped the east half's)
+  # it would skew the balanced trunk.
   set stages 0
+  if {[mean_arrival $pins] + $latency > $register_mean && [get_full_name $tap] ne [get_full_name $root_net]} {
+    $input disconnect
+    $input connect [sta::sta_to_db_net $root_net]
+    set tap $root_net
+    estimate_parasitics -placement
+    puts "clktile_$name moved to the root net [get_full_name $root_net]"
+  }
   while {[mean_arrival $pins] + $latency > $register_mean && $stages < $cts_max_delay_stages} {
     set loads {}
     foreach pin [get_pins -of_objects $tap -filter "direction == input"] {

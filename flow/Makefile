@@ -213,10 +213,11 @@ $(TOP)/reports/place_summary.txt: $(TOP)/report_place.hash
 top-check: $(TOP)/place.odb
 	cd $(ROOT) && $(python) scripts/check_floorplan.py tcl_top build/tcl_top/place.odb
 
-.PHONY: top-cts top-groute top-route top-eco top-gds top-bumps top-final top-views
+.PHONY: top-cts top-groute top-route top-eco-vt top-eco top-gds top-bumps top-final top-views
 top-cts: $(TOP)/cts.odb
 top-groute: $(TOP)/groute.odb
 top-route: $(TOP)/final.odb
+top-eco-vt: $(TOP)/eco_swaps.txt
 top-eco: $(TOP_ECO)/eco.odb
 top-gds: $(TOP)/final.gds
 top-bumps: $(TOP)/bumps_VDD.loc
@@ -244,27 +245,34 @@ $(TOP)/route.odb: $(TOP)/route.hash
 
 # ECO round on the routed top. threshold swaps for setup are found on the
 # extracted wires (eco_extract.tcl, eco_vt.tcl) and made on the routed database as the router
-# wrote it (eco_apply.py). the tile's slew and hold round (eco.tcl,
-# eco_route.tcl) then runs twice, in eco_1/ on the swapped database and in
-# eco/ on the result, and eco_check.tcl judges the second. a round puts one
-# delay buffer before an endpoint, and routing moved hold by up to 25 ps
-# against global route in top-r6.
-$(TOP)/eco.hash: FORCE $(TOP)/route.odb eco_extract.tcl eco_vt.tcl eco_apply.py eco.tcl eco_route.tcl eco_check.tcl extract.tcl $(FLOW_COMMON) $(TOP_SETTINGS) $(TOP_SDC)
+# wrote it (eco_apply.py), in eco_0/, where eco_setup.tcl then repairs
+# setup, slew and hold on the extracted wires and routes the changed nets
+# again (most of an hour at the top). the tile's slew and hold round
+# (eco.tcl) then plans on the result in eco/; eco_route.tcl routes again only
+# if it planned an edit, and eco_check.tcl judges the result.
+$(TOP)/eco_vt.hash: FORCE $(TOP)/route.odb eco_extract.tcl eco_vt.tcl extract.tcl $(FLOW_COMMON) $(TOP_SETTINGS) $(TOP_SDC)
 	$(hash)
-$(TOP_ECO)/eco.odb: $(TOP)/eco.hash
+$(TOP)/eco_swaps.txt: $(TOP)/eco_vt.hash
 	rm -f $(TOP)/eco_vt.spef
 	$(call run,tcl_top,eco_extract,$(openroad) flow/eco_extract.tcl)
 	$(call run,tcl_top,eco_vt,$(openroad) flow/eco_vt.tcl)
-	rm -rf $(TOP)/eco_1 $(TOP_ECO)
-	mkdir -p $(TOP)/eco_1 $(TOP_ECO)
-	$(call run,tcl_top,eco_apply,$(python) flow/eco_apply.py build/tcl_top/route.odb build/tcl_top/eco_swaps.txt build/tcl_top/eco_1/route.odb)
-	$(call run_in,tcl_top,build/tcl_top/eco_1,eco,$(openroad) flow/eco.tcl)
-	$(call run_in,tcl_top,build/tcl_top/eco_1,eco_route,$(openroad) flow/eco_route.tcl)
-	cp $(TOP)/eco_1/eco.odb $(TOP_ECO)/route.odb
+
+$(TOP)/eco.hash: FORCE $(TOP)/route.odb $(TOP)/eco_swaps.txt eco_apply.py eco_setup.tcl eco.tcl eco_route.tcl eco_check.tcl extract.tcl $(FLOW_COMMON) $(TOP_SETTINGS) $(TOP_SDC)
+	$(hash)
+$(TOP_ECO)/eco.odb: $(TOP)/eco.hash
+	rm -rf $(TOP)/eco_0 $(TOP_ECO)
+	mkdir -p $(TOP)/eco_0 $(TOP_ECO)/reports
+	$(call run,tcl_top,eco_apply,$(python) flow/eco_apply.py build/tcl_top/route.odb build/tcl_top/eco_swaps.txt build/tcl_top/eco_0/route.odb)
+	$(call run_in,tcl_top,build/tcl_top/eco_0,eco_setup,$(openroad) flow/eco_setup.tcl)
+	cp $(TOP)/eco_0/eco.odb $(TOP_ECO)/route.odb
 	$(call run_in,tcl_top,build/tcl_top/eco,eco,$(openroad) flow/eco.tcl)
-	$(call run_in,tcl_top,build/tcl_top/eco,eco_route,$(openroad) flow/eco_route.tcl)
+	if [ -s $(TOP_ECO)/eco_plan.txt ]; then \
+	  $(call run_in,tcl_top,build/tcl_top/eco,eco_route,$(openroad) flow/eco_route.tcl); \
+	else \
+	  cp $(TOP_ECO)/route.odb $(TOP_ECO)/eco.odb && cp $(TOP)/eco_0/reports/eco_drc.rpt $(TOP_ECO)/reports/eco_drc.rpt; \
+	fi
 	$(call run_in,tcl_top,build/tcl_top/eco,eco_check,$(openroad) flow/eco_check.tcl)
-	@cat $(TOP)/reports/eco_vt.txt $(TOP)/eco_1/reports/eco.txt $(TOP_ECO)/reports/eco.txt
+	@cat $(TOP)/reports/eco_vt.txt $(TOP)/eco_0/reports/eco_setup.txt $(TOP_ECO)/reports/eco.txt
 
 $(TOP)/fill.hash: FORCE $(TOP_ECO)/eco.odb top_fill.tcl $(FLOW_COMMON) $(TOP_SETTINGS)
 	$(hash)

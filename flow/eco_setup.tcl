@@ -1,0 +1,244 @@
+# ECO round on the routed top, repair session: repair setup and hold on the
+# extracted wires of the routed database, legalise only the cells that
+# the repair made or resized, and route their nets again incrementally.
+#
+# on routed top-r7 the extracted wires cost the long strip paths about 35 ps
+# against global route (link_ready into the collector: -13.9 ps at the tree,
+# -49.3 ps routed), and the threshold session found every cell on that path
+# already SLVT. this session resizes such paths on the routed wires;
+# on top-r7's swapped database it resized 9 cells, and the changed nets'
+# estimate read +5.2 ps. hold at FF missed by 27.6 ps on 859 endpoints there.
+# slew is left to the round after it (eco.tcl). the session runs
+# after the threshold swaps (eco_apply.py) and has no stop of its own: the
+# slew and hold round after it (eco.tcl) stops on negative setup, and
+# eco_check.tcl on any miss.
+#
+# the parasitics of the unchanged nets are those of eco_extract.tcl (the
+# swaps change no wire); the resizer estimates the nets that it changes.
+source flow/common.tcl
+set spef [file dirname $out]/eco_vt.spef
+if {![file exists $spef]} {
+  error "eco_setup: no $spef; eco_extract.tcl writes it"
+}
+# the extracted wires are read before the constraints, as in eco_vt.tcl: read
+# after them, the same database timed +3.2 ps where sign-off read -48.7 ps
+open_stage $out/route.odb {SS FF}
+foreach corner {SS FF} {
+  read_spef -corner $corner $spef
+}
+set ::clock_tree_built 1
+read_flow_constraints
+set_propagated_clock [all_clocks]
+set_routing_layers -signal [join $routing_layers -] -clock [join $routing_layers -]
+set_global_routing_layer_adjustment [join $routing_layers -] 0.25
+set block [ord::get_db_block]
+
+# setup slack that the repair aims at, in ps: routing the changed nets again
+# moves them a little against the resizer's estimate
+set setup_margin_ps 5.0
+
+proc summary {tag} {
+  set line "$tag setup_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
+  append line " setup_tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]"
+  append line " hold_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
+  append line " setup_violations [sta::endpoint_violation_count max]"
+  puts "eco_setup: $line"
+  return $line
+}
+
+set report [open $out/reports/eco_setup.txt w]
+puts $report [summary before]
+
+# cells and masters before the repair
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+# hold: delay buffers in front of each endpoint short of the margin, in
+# passes, each timed again, since the tile's round gives an endpoint one
+# buffer a round and each round costs a detailed route of the whole top.
+# an endpoint whose setup slack is below the reserve gets none and is
+# listed. in this session the resizer can resize but not buffer (RSZ-0075:
+# it builds changed nets from global routes, which a routed database lacks,
+# and repair_design stopped on RSZ-0074), so the buffers are placed here.
+set hold_margin_ps 5.0
+set hold_setup_reserve_ps 30.0
+set hold_cell BUFx2_ASAP7_75t_L
+set hold_passes 4
+
+global_route -start_incremental
+if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin_ps} {
+  repair_timing -setup -setup_margin $setup_margin_ps -skip_buffer_removal -skip_gate_cloning -max_passes 20
+}
+
+proc short_hold_endpoints {margin} {
+  sta::redirect_string_begin
+  report_checks -path_delay min -slack_max $margin -group_path_count 10000 -endpoint_path_count 1 \
+    -format end -digits 2
+  set text [sta::redirect_string_end]
+  set found {}
+  foreach line [split $text \n] {
+    if {![regexp {\((VIOLATED|MET)\)$} $line]} {
+      continue
+    }
+    if {![regexp {^(\S+) \(\S+\)\s+[-0-9.]+\s+[-0-9.]+\s+([-0-9.]+) \((VIOLATED|MET)\)$} $line -> name hold]} {
+      error "eco_setup: unparsed line: $line"
+    }
+    lappend found [list $name $hold]
+  }
+  return $found
+}
+
+# a buffer in front of a load pin, made in the database: insert_buffer
+# legalised the whole top after each buffer (about 20 s each), so the new
+# cells are legalised once, below. it stands at the pin itself, since a
+# tile's pins lie on its south edge, far from its origin.
+proc delay_pin {iterm name} {
+  global block hold_cell
+  set net [$iterm getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $hold_cell] $name]
+  set out_net [odb::dbNet_create $block $name\_net]
+  lassign [$iterm getAvgXY] ok x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $iterm disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $out_net
+  $iterm connect $out_net
+}
+
+# the load pins of an endpoint's worst hold path, from the launch on, read
+# from the timer's report
+proc short_path_pin {endpoint} {
+  sta::redirect_string_begin
+  report_checks -path_delay min -to $endpoint -format full -fields {input_pins} -digits 2
+  set text [sta::redirect_string_end]
+  foreach line [split $text \n] {
+    if {[string match "*data arrival time*" $line]} {
+      break
+    }
+    if {![regexp {^\s*[-0-9.]+\s+[-0-9.]+\s+[v^]\s+(\S+)\s+\(} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$pin eq ""} {
+      set pin [get_pins -quiet $name]
+    }
+    if {$pin eq "" || [get_property $pin direction] ne "input" || [get_property $pin is_register_clock]} {
+      continue
+    }
+    if {[get_property $pin slack_max] >= $::hold_setup_reserve_ps} {
+      return $pin
+    }
+  }
+  return ""
+}
+
+set hold_buffers 0
+set skipped {}
+for {set pass 1} {$pass <= $hold_passes} {incr pass} {
+  set endpoints {}
+  foreach entry [short_hold_endpoints $hold_margin_ps] {
+    lassign $entry name hold
+    if {![dict exists $skipped $name]} {
+      lappend endpoints $entry
+    }
+  }
+  if {![llength $endpoints]} {
+    break
+  }
+  set placed 0
+  foreach entry $endpoints {
+    lassign $entry name hold
+    # a cell's name keeps its brackets escaped; a tile's bus pin is named
+    # as a bus bit
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$pin eq ""} {
+      set pin [get_pins $name]
+    }
+    # the property is in ps already. an endpoint that cannot spare the setup
+    # (the collector's gather register, whose short and long paths come from
+    # different tiles through one OR) takes the buffer on its short path
+    # instead, at the first load pin after the launch that can spare it
+    set setup [get_property $pin slack_max]
+    if {$setup < $hold_setup_reserve_ps} {
+      set pin [short_path_pin $pin]
+      if {$pin eq ""} {
+        dict set skipped $name $setup
+        continue
+      }
+    }
+    delay_pin [sta::sta_to_db_pin $pin] eco_hold_$hold_buffers
+    incr hold_buffers
+    incr placed
+  }
+  puts "eco_setup: hold pass $pass, [llength $endpoints] endpoints under $hold_margin_ps ps, $placed buffers"
+  if {!$placed} {
+    break
+  }
+}
+dict for {name setup} $skipped {
+  puts "eco_setup: $name short of hold, only [format %.1f $setup] ps of setup, no buffer"
+}
+
+# setup again, by resizing, for what the hold buffers took (on top-r7, with
+# the reserve misread, they took the worst setup from +5.2 to -16.2 ps)
+if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin_ps} {
+  repair_timing -setup -setup_margin $setup_margin_ps -skip_buffer_removal -skip_gate_cloning -max_passes 20
+}
+
+# the new and resized cells; every other cell is locked around legalising
+set changed {}
+set new 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    dict set changed $name $inst
+    incr new
+  } elseif {[dict get $before $name] ne [[$inst getMaster] getName]} {
+    dict set changed $name $inst
+    incr resized
+  }
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# wires of every net on a changed cell go; the router lays them again
+set touched {}
+foreach inst [dict values $changed] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_connect
+global_route -end_incremental
+set line "edits new_cells $new resized_cells $resized hold_buffers $hold_buffers hold_skipped [dict size $skipped] rerouted_nets [dict size $touched]"
+puts "eco_setup: $line"
+puts $report $line
+puts $report [summary "after repair (changed nets estimated)"]
+close $report
+
+detailed_route -output_drc $out/reports/eco_drc.rpt -drc_report_iter_step 10 -verbose 1
+check_antennas -report_file $out/reports/eco_antenna.rpt
+write_db $out/eco.odb

@@ -239,6 +239,49 @@ puts $report $line
 puts $report [summary "after repair (changed nets estimated)"]
 close $report
 
-detailed_route -output_drc $out/reports/eco_drc.rpt -drc_report_iter_step 10 -verbose 1
+# on top-r8 the router stopped in its second iteration with DRT-1231 on a
+# pin without an access point (g_result[0].u_stage.answer[38]_reg/SE). the
+# error carries only its code, so the pin is read from the session's log
+# (flow/stage.sh writes it). the wires of every net on that pin's cell go,
+# and the router runs again, up to three times; any other error stops the
+# session. (written after that stop, not yet run)
+set route_attempts 3
+proc access_point_pin {} {
+  set log $::out/logs/$::env(STAGE).log
+  if {![file exists $log]} {
+    return ""
+  }
+  set found ""
+  foreach line [split [read [open $log]] \n] {
+    regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> found
+  }
+  return $found
+}
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $out/reports/eco_drc.rpt -drc_report_iter_step 10 -verbose 1} message]} {
+    break
+  }
+  set pin_name [access_point_pin]
+  if {$attempt >= $route_attempts || ![string match *DRT-1231* $message] || $pin_name eq ""} {
+    error $message
+  }
+  set cell_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+  set inst [$block findInst $cell_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $cell_name]]
+  }
+  if {$inst eq "NULL"} {
+    error "eco_setup: no cell for $pin_name after $message"
+  }
+  set cleared 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  puts "eco_setup: DRT-1231 on $pin_name, wires of $cleared nets destroyed, routing again"
+}
 check_antennas -report_file $out/reports/eco_antenna.rpt
 write_db $out/eco.odb

@@ -543,6 +543,83 @@ Commits name the tree that the run used.
      - ---
      - ---
      - :doc:`top_r7`
+   * - top-c10a
+     - top
+     - clock tree of top-r8, trunk balanced with a fixed 18 ps step (stopped after the balance: leaf inputs 598.8 to 682.8 ps)
+     - ---
+     - ---
+     - ---
+     - not routed
+     - not routed
+     - ---
+     - ---
+     - :doc:`top_r8`
+   * - top-c10b
+     - top
+     - clock tree of top-r8, measured step, trunk buffers only (stopped after the balance: leaf inputs 471.2 to 533.7 ps)
+     - ---
+     - ---
+     - ---
+     - not routed
+     - not routed
+     - ---
+     - ---
+     - :doc:`top_r8`
+   * - top-c10
+     - top
+     - clock tree of top-r8: trunk and leaf drivers balanced by delay, tiles 30 ps early; registers 559 to 617 ps
+     - -11.5
+     - -13
+     - +10.0
+     - not routed
+     - not routed
+     - ---
+     - 8,608
+     - :doc:`top_r8`
+   * - top-c10x
+     - top
+     - top-c10 with legalising in each balance pass and a useful-skew probe (not used: registers to 684.8 ps, 959 hold buffers)
+     - -11.5
+     - -13
+     - +9.2
+     - not routed
+     - not routed
+     - ---
+     - 8,616
+     - :doc:`top_r8`
+   * - top-g11
+     - top
+     - global route of top-r8, 1,288 hold buffers
+     - -14.4
+     - -97
+     - +8.5
+     - 0
+     - not routed
+     - ---
+     - 8,879
+     - :doc:`top_r8`
+   * - top-r8
+     - top
+     - detailed route of top-g11 (six threads) and threshold swaps; the ECO repair session's routing stopped on DRT-1231
+     - +5.0
+     - 0
+     - -28.3 (FF)
+     - 0
+     - 0
+     - ---
+     - ---
+     - :doc:`top_r8`
+   * - top-s7
+     - top
+     - part of a sign-off run on routed top-r7's swapped database (not recorded): routing, drop and nine more checks pass
+     - -48.7
+     - -99
+     - -27.6 (FF)
+     - 0
+     - 0
+     - ---
+     - ---
+     - :doc:`top_r7`
    * - top-ir-sram A
      - top
      - detailed placement, cluster-table SRAMs one to a bump pitch (taken); flow's drop 1.70% VDD, 1.59% VSS

@@ -86,6 +86,39 @@ no slew or hold round, and a clean ``make`` does not reproduce it. Its final
 report reads -49.3 ps setup (3 endpoints), -27.6 ps hold (859 endpoints) and
 3 slew pins.
 
+Partial sign-off run on that database
+-------------------------------------
+
+A sign-off run of part of the checks (run top-s7, not recorded, at twelve
+cores) read that hand-made final database. Its ``report.json`` gives the
+verdict FAIL and lists drc, lvs, equivalence, the function checks and the
+rest as not run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - placement, macros, grid, power, ir, corners, parasitics, sdc,
+       constrained, exceptions
+     - pass (drop 1.12% VDD, 1.05% VSS at the track-table SRAMs; 95.99 mW on
+       the workload at TT)
+   * - routing
+     - every item passes (no open, short or rule violation in 60,676 nets);
+       fails only because the pending row ``tcl_top:routing`` still stands
+   * - antenna
+     - n/a (the kit has no antenna rules)
+   * - slack
+     - setup -48.7 ps at SS (``link_ready`` into ``in_flight[3]``, 3
+       endpoints); hold -27.6 ps at FF (859 endpoints) and -4.4 ps at TT (8),
+       load stages into the tiles; shift mode likewise
+   * - clocks
+     - clock-pin slew 35.9 ps at TT (limit 60) passes; one core_clk port
+       register (``u_writeback.g_lane[2].u_divider.next_shift[70]_reg``)
+       71.7 ps before the mean at SS, 58.2 at TT, 51.0 at FF (limit 50)
+   * - electrical
+     - 3 pins over the 320 ps slew limit at SS (worst 377.9 ps), 1 at TT
+
 What stays open
 ---------------
 

@@ -609,6 +609,17 @@ Commits name the tree that the run used.
      - ---
      - ---
      - :doc:`top_r8`
+   * - top-s8
+     - top
+     - slack, clocks and electrical of the sign-off command on routed top-r8's swapped database (not recorded): setup and clocks pass
+     - +5.0
+     - 0
+     - -29.2 (FF)
+     - 0
+     - 0
+     - ---
+     - ---
+     - :doc:`top_r8`
    * - top-s7
      - top
      - part of a sign-off run on routed top-r7's swapped database (not recorded): routing, drop and nine more checks pass

@@ -184,14 +184,67 @@ destroys the wires of the named pin's cell and routes again, up to three
 times (commit 9658861); that retry had not been run when this record was
 written.
 
+Partial sign-off run on the swapped database (top-s8)
+-----------------------------------------------------
+
+Beside the make chain, the threshold-swapped routed database
+(``eco_0/route.odb``, before the repair session) went by hand through the
+fill, stream and bump stages (``flow/stage.sh`` with the make file's
+commands) in a copy of the build folder, and
+``signoff run signoff/tcl_top.toml --only slack,clocks,electrical -j 12``
+read it (run top-s8, not recorded; an ``--only`` run is no sign-off). The
+make file does not build this database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup WNS (ps)
+     - hold WNS (ps)
+   * - func, SS
+     - +5.0
+     - +13.1
+   * - func, TT
+     - +168.3
+     - -9.9 (85 endpoints)
+   * - func, FF
+     - +237.4
+     - -29.2 (560 endpoints)
+   * - shift, SS / TT / FF
+     - +144.3 / +363.8 / +486.0
+     - +13.1 / -9.9 / -29.2
+
+Setup now passes at every mode and corner by the sign-off command's own
+extraction: ``link_ready`` into ``in_flight`` no longer binds (it was -48.7 ps
+on top-s7), and the worst path is a receive FIFO's read pointer into its
+synchroniser's first stage under its own bound. Hold fails where the repair
+session would have buffered: the worst FF paths run from the through-bus
+input ports ``hit_in_data`` into tile 0 (the tiles' registers are still
+clocked after the top's at FF) and from the receive FIFOs' valid registers
+into their entries. Electrical: 5 pins over the 320 ps slew limit at SS
+(worst 337.3 ps at ``_40871_/C``) and 3 at FF (the scan-enable pins of the
+configuration's clock gates, 322.1 ps), which the slew round of the ECO
+stage has not yet met on this layout.
+
+Clocks pass, 16 of 16 items (3,097 s): the core_clk port registers lie
+within 22.0 ps of the mean at SS (limit 50; 71.7 ps on top-s7), 21.3 ps at
+TT and 20.7 ps at FF, the rx_clk ones within 33.0 ps (limit 128), and the
+clock-pin slew at TT is 36.7 ps (limit 60). The repair session adds no clock
+cell, so this holds for the ECO's result as well; the ``tcl_top:clocks`` row
+leaves ``signoff/pending``.
+
 What stays open
 ---------------
 
 - The ECO stage's routing: one route of the whole top takes 35 minutes or
   more, and DRT-1231 stopped it once. The retry is untried.
-- Hold at FF after routing (-28.3 ps before the repair session): the tiles
-  tapped 30 ps early did not lower it against top-r7 (-27.6 ps); the repair
-  session's buffers are the cure that remains to be routed.
+- Hold at FF after routing (-28.3 ps by the flow, -29.2 ps by sign-off on
+  560 endpoints; -9.9 ps at TT on 85): the tiles tapped 30 ps early did not
+  lower it against top-r7 (-27.6 ps), and the worst paths are now the
+  through-bus inputs into tile 0. The repair session's buffers are the cure
+  that remains to be routed.
+- Slew: 5 pins at SS and 3 at FF over 320 ps on top-s8, for the ECO's slew
+  round.
 - The threshold session needed 87 SLVT swaps on top-r8 against 10 on top-r7:
   the routed top read -103.4 ps before them, against -14.4 ps at global
   route. Which paths lost that much in routing was not read.

@@ -257,7 +257,7 @@ $(TOP)/eco_swaps.txt: $(TOP)/eco_vt.hash
 	$(call run,tcl_top,eco_extract,$(openroad) flow/eco_extract.tcl)
 	$(call run,tcl_top,eco_vt,$(openroad) flow/eco_vt.tcl)
 
-$(TOP)/eco.hash: FORCE $(TOP)/route.odb $(TOP)/eco_swaps.txt eco_apply.py eco_setup.tcl eco.tcl eco_route.tcl eco_check.tcl extract.tcl $(FLOW_COMMON) $(TOP_SETTINGS) $(TOP_SDC)
+$(TOP)/eco.hash: FORCE $(TOP)/route.odb $(TOP)/eco_swaps.txt eco_apply.py eco_setup.tcl eco.tcl eco_route.tcl eco_retry.tcl top_eco_route.tcl eco_check.tcl extract.tcl $(FLOW_COMMON) $(TOP_SETTINGS) $(TOP_SDC)
 	$(hash)
 $(TOP_ECO)/eco.odb: $(TOP)/eco.hash
 	rm -rf $(TOP)/eco_0 $(TOP_ECO)
@@ -267,7 +267,7 @@ $(TOP_ECO)/eco.odb: $(TOP)/eco.hash
 	cp $(TOP)/eco_0/eco.odb $(TOP_ECO)/route.odb
 	$(call run_in,tcl_top,build/tcl_top/eco,eco,$(openroad) flow/eco.tcl)
 	if [ -s $(TOP_ECO)/eco_plan.txt ]; then \
-	  $(call run_in,tcl_top,build/tcl_top/eco,eco_route,$(openroad) flow/eco_route.tcl); \
+	  $(call run_in,tcl_top,build/tcl_top/eco,eco_route,$(openroad) flow/top_eco_route.tcl); \
 	else \
 	  cp $(TOP_ECO)/route.odb $(TOP_ECO)/eco.odb && cp $(TOP)/eco_0/reports/eco_drc.rpt $(TOP_ECO)/reports/eco_drc.rpt; \
 	fi

@@ -8,10 +8,10 @@
 # already SLVT. this session resizes such paths on the routed wires;
 # on top-r7's swapped database it resized 9 cells, and the changed nets'
 # estimate read +5.2 ps. hold at FF missed by 27.6 ps on 859 endpoints there.
-# slew is left to the round after it (eco.tcl). the session runs
-# after the threshold swaps (eco_apply.py) and has no stop of its own: the
-# slew and hold round after it (eco.tcl) stops on negative setup, and
-# eco_check.tcl on any miss.
+# drivers of pins near the slew limit step up in size; what is left goes to
+# the round after it (eco.tcl). the session runs after the threshold swaps
+# (eco_apply.py) and has no stop of its own on slack: the slew and hold round
+# after it (eco.tcl) stops on negative setup, and eco_check.tcl on any miss.
 #
 # the parasitics of the unchanged nets are those of eco_extract.tcl (the
 # swaps change no wire); the resizer estimates the nets that it changes.
@@ -188,6 +188,144 @@ if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin_ps} {
   repair_timing -setup -setup_margin $setup_margin_ps -skip_buffer_removal -skip_gate_cloning -max_passes 20
 }
 
+# slew: on top-r8 (partial sign-off run top-s8) the pins over the 320 ps
+# limit sat on long two-pin nets with weak drivers (a BUFx2 over 110 um into
+# an OR5's C pin, INVx1 drivers of the result bus over 75 um into tile 0).
+# the driver of each pin within slew_margin_ps of the limit steps up one
+# drive strength of its own function and threshold (by name; the platform's
+# excluded sizes stay excluded) until the pin passes or no larger size is
+# left. resizing keeps the net and its extracted wire, so the timer's slew
+# after a step is read on the routed wire. a pin left over the limit is
+# listed; eco.tcl plans a buffer for it after routing.
+set slew_margin_ps 10.0
+set slew_steps 4
+proc drive_of {name} {
+  if {![regexp {^(.+?)x(p?[0-9]+(p[0-9]+)?)(f?)_(ASAP7_75t_\S+)$} $name -> func drive - fast vt]} {
+    return ""
+  }
+  set value [string map {p .} $drive]
+  if {[string index $value 0] eq "."} {
+    set value 0$value
+  }
+  return [list $func $value [expr {$fast eq "f"}] $vt]
+}
+proc larger_master {master} {
+  set own [drive_of [$master getName]]
+  if {$own eq ""} {
+    return ""
+  }
+  lassign $own func value fast vt
+  set signals {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL"} {
+      lappend signals [$mterm getName]
+    }
+  }
+  set best ""
+  set best_key {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      set other [drive_of [$candidate getName]]
+      if {$other eq ""} {
+        continue
+      }
+      lassign $other cfunc cvalue cfast cvt
+      if {$cfunc ne $func || $cvt ne $vt} {
+        continue
+      }
+      set key [list $cvalue $cfast]
+      if {$cvalue < $value || ($cvalue == $value && $cfast <= $fast)} {
+        continue
+      }
+      set excluded [expr {[get_lib_cells -quiet */[$candidate getName]] eq ""}]
+      foreach pattern $::dont_use_cells {
+        if {[string match $pattern [$candidate getName]]} {
+          set excluded 1
+        }
+      }
+      if {$excluded} {
+        continue
+      }
+      set csignals {}
+      foreach mterm [$candidate getMTerms] {
+        if {[$mterm getSigType] eq "SIGNAL"} {
+          lappend csignals [$mterm getName]
+        }
+      }
+      if {[lsort $csignals] ne [lsort $signals]} {
+        continue
+      }
+      if {$best eq "" || [lindex $key 0] < [lindex $best_key 0] ||
+          ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] < [lindex $best_key 1])} {
+        set best $candidate
+        set best_key $key
+      }
+    }
+  }
+  return $best
+}
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 2
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)$} $line -> pin]} {
+      lappend pins $pin
+    } elseif {[regexp {VIOLATED} $line]} {
+      error "eco_setup: unparsed line: $line"
+    }
+  }
+  return [lsort -unique $pins]
+}
+# the margin: the limit is tightened for this session only (the database
+# keeps no constraint)
+set_max_transition [expr {320.0 - $slew_margin_ps}] [current_design]
+set slew_resized 0
+for {set step 1} {$step <= $slew_steps} {incr step} {
+  set drivers {}
+  foreach name [slew_violators] {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$pin eq ""} {
+      set pin [get_pins -quiet $name]
+    }
+    if {$pin eq ""} {
+      # a port over the limit has no cell to resize
+      puts "eco_setup: slew at $name, not a cell pin, left"
+      continue
+    }
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict set drivers [[$iterm getInst] getName] [$iterm getInst]
+      }
+    }
+  }
+  if {![dict size $drivers]} {
+    break
+  }
+  set made 0
+  dict for {name inst} $drivers {
+    set larger [larger_master [$inst getMaster]]
+    if {$larger eq ""} {
+      puts "eco_setup: slew driver $name ([[$inst getMaster] getName]) has no larger size"
+      continue
+    }
+    # the timer follows a swap made in the database
+    $inst swapMaster $larger
+    incr made
+  }
+  puts "eco_setup: slew step $step, [dict size $drivers] drivers, $made resized"
+  incr slew_resized $made
+  if {!$made} {
+    break
+  }
+}
+set slew_left [slew_violators]
+foreach name $slew_left {
+  puts "eco_setup: slew at $name still within $slew_margin_ps ps of the limit"
+}
+
 # the new and resized cells; every other cell is locked around legalising
 set changed {}
 set new 0
@@ -239,49 +377,7 @@ puts $report $line
 puts $report [summary "after repair (changed nets estimated)"]
 close $report
 
-# on top-r8 the router stopped in its second iteration with DRT-1231 on a
-# pin without an access point (g_result[0].u_stage.answer[38]_reg/SE). the
-# error carries only its code, so the pin is read from the session's log
-# (flow/stage.sh writes it). the wires of every net on that pin's cell go,
-# and the router runs again, up to three times; any other error stops the
-# session. (written after that stop, not yet run)
-set route_attempts 3
-proc access_point_pin {} {
-  set log $::out/logs/$::env(STAGE).log
-  if {![file exists $log]} {
-    return ""
-  }
-  set found ""
-  foreach line [split [read [open $log]] \n] {
-    regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> found
-  }
-  return $found
-}
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $out/reports/eco_drc.rpt -drc_report_iter_step 10 -verbose 1} message]} {
-    break
-  }
-  set pin_name [access_point_pin]
-  if {$attempt >= $route_attempts || ![string match *DRT-1231* $message] || $pin_name eq ""} {
-    error $message
-  }
-  set cell_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
-  set inst [$block findInst $cell_name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {\\ {}} $cell_name]]
-  }
-  if {$inst eq "NULL"} {
-    error "eco_setup: no cell for $pin_name after $message"
-  }
-  set cleared 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr cleared
-    }
-  }
-  puts "eco_setup: DRT-1231 on $pin_name, wires of $cleared nets destroyed, routing again"
-}
+source flow/eco_retry.tcl
+detailed_route -output_drc $out/reports/eco_drc.rpt -drc_report_iter_step 10 -verbose 1
 check_antennas -report_file $out/reports/eco_antenna.rpt
 write_db $out/eco.odb

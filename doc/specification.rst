@@ -465,9 +465,11 @@ Size
 
 The flow synthesizes each level flat, and that count is held to the limit of
 the size check, which allows 1.5 times the specified figure. The flat tile
-and top are 1.28 and 1.25 times their limits. The figures below are from the
-RTL of commit fd059dc and are repeated with ``make unit-cells`` after an RTL
-change.
+and top are 1.28 and 1.33 times their limits, and 2.57 and 2.65 times the
+plan's estimates. The figures below are from the RTL of the last change
+(commit 9e981c0, the collector's gather register), counted with
+``make unit-cells`` at commit c761e43; the flow's own synthesis of the same
+RTL gives 69,287 cells for the tile and 45,124 for the top (run top-r8).
 
 .. list-table::
    :header-rows: 1
@@ -485,16 +487,16 @@ change.
    * - top, tiles and SRAMs excluded
      - 17,000
      - 34,000
-     - 42,505
-     - 45,563
+     - 45,108
+     - 47,939
 
 ``scripts/unit_cells.py`` runs the flow's synthesis a second time with every
 module kept apart and counts the cells of each unit. The units add up to more
-than the flat netlist because ABC then maps each module on its own. With the
-hierarchy flattened just before mapping the tile comes to 70,053 cells and the
-top to 42,451, so optimization across module boundaries accounts for little of
-the difference. The shares show where the cells are, not what a unit adds to
-the flat count.
+than the flat netlist because ABC then maps each module on its own; at the
+RTL of commit fd059dc, with the hierarchy flattened just before mapping, the
+tile came to 70,053 cells and the top to 42,451 (flat 69,287 and 42,505), so
+optimization across module boundaries accounts for little of the difference.
+The shares show where the cells are, not what a unit adds to the flat count.
 
 .. list-table:: Tile units, hierarchy kept
    :header-rows: 1
@@ -552,61 +554,71 @@ the flat count.
    * - writeback
      - ``tcl_writeback``
      - 1
-     - 15,681
-     - 34.4%
+     - 15,566
+     - 32.5%
    * - divider lanes, inside the writeback
      - ``tcl_divider``
      - 4
      - 10,380
-     - 22.8%
+     - 21.7%
    * - receive FIFOs
      - ``tcl_rx_fifo``
      - 8
      - 11,840
-     - 26.0%
+     - 24.7%
    * - sector scheduler
      - ``tcl_sector_scheduler``
      - 1
-     - 5,080
-     - 11.1%
+     - 4,813
+     - 10.0%
    * - load sequencer, inside the scheduler
      - ``tcl_load_sequencer``
      - 1
-     - 1,894
-     - 4.2%
+     - 1,618
+     - 3.4%
    * - stream generator, inside the scheduler
      - ``tcl_stream_generator``
      - 1
      - 2,009
-     - 4.4%
+     - 4.2%
    * - unpacker
      - ``tcl_unpacker``
      - 1
-     - 4,877
-     - 10.7%
+     - 4,868
+     - 10.2%
    * - result collector
      - ``tcl_result_collector``
      - 1
-     - 3,889
-     - 8.5%
+     - 3,536
+     - 7.4%
    * - configuration decoder
      - ``tcl_config_decoder``
      - 1
      - 2,390
-     - 5.2%
+     - 5.0%
+   * - load stages beside the tiles
+     - ``tcl_load_stage``
+     - 8
+     - 2,200
+     - 4.6%
    * - cluster table
      - ``tcl_cluster_table``
      - 1
      - 1,256
-     - 2.8%
+     - 2.6%
+   * - result stages beside the tiles
+     - ``tcl_result_stage``
+     - 8
+     - 920
+     - 1.9%
    * - track table
      - ``tcl_track_table``
      - 1
      - 524
-     - 1.2%
+     - 1.1%
    * - reset synchronizers and the top's own logic
      - ``tcl_reset_sync``, ``tcl_top``
-     - 4
+     - 5
      - 26
      - 0.1%
 

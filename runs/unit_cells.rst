@@ -73,3 +73,28 @@ SystemVerilog front end. The expected units are listed in the script and must
 be edited when a unit is added or renamed, while a new unit that is not listed
 is still counted and printed but not required. The top's figures will change
 with any later RTL change to the top and are to be rerun then.
+
+Rerun at the last RTL change
+----------------------------
+
+``make unit-cells`` ran again at commit c761e43, on the RTL of commit 9e981c0
+(the last RTL change: load and result stages beside the tiles and the
+collector's gather register), in a separate build folder. The tile is
+unchanged (69,287 flat, 97,709 kept). The top comes to 45,108 flat and
+47,939 kept; the flow's own synthesis of the same RTL in run top-r8 counts
+45,124. The new units are the load stages (8 instances, 2,200 cells) and the
+result stages (8 instances, 920 cells); the collector fell from 3,889 to
+3,536 cells and the scheduler from 5,080 to 4,813 as the stages took over
+their last registers::
+
+   g_lane[*].u_fifo                             tcl_rx_fifo                  8   11,840  24.7%
+   g_load[*].u_stage                            tcl_load_stage               8    2,200   4.6%
+   g_result[*].u_stage                          tcl_result_stage             8      920   1.9%
+   u_collector                                  tcl_result_collector         1    3,536   7.4%
+   u_scheduler                                  tcl_sector_scheduler         1    4,813  10.0%
+   u_writeback                                  tcl_writeback                1   15,566  32.5%
+   total, hierarchy kept                                                         47,939
+   total, flat synthesis                                                         45,108
+   kept over flat                                                                +2,831  +6.3%
+
+The figures of ``doc/specification.rst`` (Size) are taken from this run.

@@ -22,6 +22,22 @@ proc access_point_pin {} {
   return $found
 }
 
+# the router throws DRT-1231 when a worker's box cuts a pin whose every
+# access point lies outside it (FlexDRWorker::initNet_term), so a pin that
+# pin access gave points (#stdCellPinNoAp was 0 on top-r8) can still stop it
+# when a later iteration's workers, at another offset, rip up its net. on
+# top-r8 routing only the changed nets stopped so in the router's second
+# iteration three times running, each time on another untouched pin
+# (result-stage SE pins twice, a load-stage SI pin), and six access points a
+# pin in place of the router's three stopped on the first of them again.
+# with eco_full_reroute set, every signal wire therefore goes before the
+# first attempt and the router lays the whole top again on the global
+# route's guides, which the database keeps for every net, as the route stage
+# did; the retry stays for a stop all the same.
+if {![info exists ::eco_full_reroute]} {
+  set ::eco_full_reroute 0
+}
+
 # detailed_route itself takes the retry, so that the tile's eco_route.tcl
 # serves the top unchanged (flow/top_eco_route.tcl sources this file first)
 if {[info commands detailed_route_once] eq ""} {
@@ -30,6 +46,16 @@ if {[info commands detailed_route_once] eq ""} {
 proc detailed_route {args} {
   set attempts 3
   set block [ord::get_db_block]
+  if {$::eco_full_reroute} {
+    set destroyed 0
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+      }
+    }
+    puts "$::env(STAGE): wires of $destroyed nets destroyed, the whole design is routed again"
+  }
   for {set attempt 1} {1} {incr attempt} {
     if {![catch {detailed_route_once {*}$args} message]} {
       puts "$::env(STAGE): detailed route done at attempt $attempt"

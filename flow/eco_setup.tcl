@@ -321,9 +321,97 @@ for {set step 1} {$step <= $slew_steps} {incr step} {
     break
   }
 }
+# a pin still within the margin: its net's far loads (at or beyond
+# far_share of the farthest load's distance from the driver) move to a new
+# buffer at their centre, as eco.tcl plans it for the round after routing. on
+# top-r8 this is the scan-enable net of the configuration's clock gates, whose
+# BUFx24 driver has no larger size.
+set far_share 0.6
+set split_cell BUFx6f_ASAP7_75t_L
+set slew_splits 0
+proc point_um {dbpoint} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  return [list [expr {double([lindex $dbpoint 0]) / $dbu}] [expr {double([lindex $dbpoint 1]) / $dbu}]]
+}
+set split_nets {}
+foreach name [slew_violators] {
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {$pin eq ""} {
+    set pin [get_pins -quiet $name]
+  }
+  if {$pin eq ""} {
+    puts "eco_setup: slew at $name, not a cell pin, left"
+    continue
+  }
+  set sta_net [get_nets -of_objects $pin]
+  dict set split_nets [[sta::sta_to_db_net $sta_net] getName] $sta_net
+}
+dict for {net_name sta_net} $split_nets {
+  set net [sta::sta_to_db_net $sta_net]
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] ok x y
+      set driver [point_um [list $x $y]]
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq ""} {
+    foreach bterm [$net getBTerms] {
+      lassign [$bterm getFirstPinLocation] ok x y
+      set driver [point_um [list $x $y]]
+    }
+  }
+  if {$driver eq "" || [llength $loads] < 1} {
+    error "eco_setup: net $net_name near the slew limit has no driver or no load"
+  }
+  lassign $driver dx dy
+  set far 0.0
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] ok x y
+    lassign [point_um [list $x $y]] x y
+    set far [expr {max($far, abs($x - $dx) + abs($y - $dy))}]
+  }
+  set moved {}
+  set sx 0.0
+  set sy 0.0
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] ok x y
+    lassign [point_um [list $x $y]] x y
+    if {abs($x - $dx) + abs($y - $dy) >= $far_share * $far} {
+      lappend moved $iterm
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+  }
+  set n [llength $moved]
+  if {!$n} {
+    error "eco_setup: no far load found on $net_name"
+  }
+  # made in the database, as the delay buffers are: insert_buffer sent the
+  # global router over every changed net at once, and was still in it after
+  # 15 minutes when it was stopped
+  set name eco_split_$slew_splits
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $split_cell] $name]
+  set out_net [odb::dbNet_create $block $name\_net]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  $buffer setLocation [expr {round($sx / $n * $dbu)}] [expr {round($sy / $n * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $out_net
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $out_net
+  }
+  set made $name
+  puts "eco_setup: slew split of $net_name: [llength $loads] loads, far [format %.1f $far] um, $n moved to $made"
+  incr slew_splits
+}
 set slew_left [slew_violators]
 foreach name $slew_left {
-  puts "eco_setup: slew at $name still within $slew_margin_ps ps of the limit"
+  puts "eco_setup: slew at $name still within $slew_margin_ps ps of the limit (estimated)"
 }
 
 # the new and resized cells; every other cell is locked around legalising
@@ -371,12 +459,17 @@ dict for {name net} $touched {
 }
 global_connect
 global_route -end_incremental
-set line "edits new_cells $new resized_cells $resized hold_buffers $hold_buffers hold_skipped [dict size $skipped] rerouted_nets [dict size $touched]"
+set line "edits new_cells $new resized_cells $resized hold_buffers $hold_buffers hold_skipped [dict size $skipped] slew_splits $slew_splits rerouted_nets [dict size $touched]"
 puts "eco_setup: $line"
 puts $report $line
 puts $report [summary "after repair (changed nets estimated)"]
 close $report
 
+# the repaired, legalised database before routing, to restart the router from
+write_db $out/repair.odb
+
+# the whole top is routed again on its guides (flow/eco_retry.tcl)
+set eco_full_reroute 1
 source flow/eco_retry.tcl
 detailed_route -output_drc $out/reports/eco_drc.rpt -drc_report_iter_step 10 -verbose 1
 check_antennas -report_file $out/reports/eco_antenna.rpt

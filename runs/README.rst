@@ -620,6 +620,50 @@ Commits name the tree that the run used.
      - ---
      - ---
      - :doc:`top_r8`
+   * - top-e8a
+     - top
+     - ECO repair session on top-r8 (1,483 delay buffers, 13 resized), routing the changed nets: stopped three times on DRT-1231 in the router's second iteration
+     - +5.1 (est.)
+     - 0
+     - +5.0 (est.)
+     - 0
+     - stopped
+     - ---
+     - ---
+     - :doc:`top_r8_eco`
+   * - top-e8b
+     - top
+     - as top-e8a with six access points a pin: DRT-1231 on the same pin, stopped by hand
+     - ---
+     - ---
+     - ---
+     - 0
+     - stopped
+     - ---
+     - ---
+     - :doc:`top_r8_eco`
+   * - top-e8c
+     - top
+     - as top-e8a, the whole top routed again on its guides: routed, 6 M6 shorts at three tile pins; the slew and hold round stopped on negative setup
+     - -2.9
+     - ---
+     - +2.3 (FF)
+     - 0
+     - 6
+     - ---
+     - ---
+     - :doc:`top_r8_eco`
+   * - top-e8d
+     - top
+     - as top-e8c with the slew split in the session (commit 8e9e98a): stopped by hand at the session's end in the second routing iteration
+     - ---
+     - ---
+     - ---
+     - 0
+     - stopped
+     - ---
+     - ---
+     - :doc:`top_r8_eco`
    * - top-s7
      - top
      - part of a sign-off run on routed top-r7's swapped database (not recorded): routing, drop and nine more checks pass

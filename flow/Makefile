@@ -246,10 +246,12 @@ $(TOP)/route.odb: $(TOP)/route.hash
 # ECO round on the routed top. threshold swaps for setup are found on the
 # extracted wires (eco_extract.tcl, eco_vt.tcl) and made on the routed database as the router
 # wrote it (eco_apply.py), in eco_0/, where eco_setup.tcl then repairs
-# setup, slew and hold on the extracted wires and routes the changed nets
-# again (most of an hour at the top). the tile's slew and hold round
-# (eco.tcl) then plans on the result in eco/; eco_route.tcl routes again only
-# if it planned an edit, and eco_check.tcl judges the result.
+# setup, slew and hold on the extracted wires and routes the whole top again
+# (about 100 minutes at eight threads, top-e8c). threshold swaps are found
+# again on that reroute in eco_1/ (it cost -2.9 ps of setup on top-e8c, and
+# two swaps met it in a trial outside make); the tile's slew and hold round
+# (eco.tcl) then plans on the result in eco/; top_eco_route.tcl routes again
+# only if it planned an edit, and eco_check.tcl judges the result.
 $(TOP)/eco_vt.hash: FORCE $(TOP)/route.odb eco_extract.tcl eco_vt.tcl extract.tcl $(FLOW_COMMON) $(TOP_SETTINGS) $(TOP_SDC)
 	$(hash)
 $(TOP)/eco_swaps.txt: $(TOP)/eco_vt.hash
@@ -260,11 +262,15 @@ $(TOP)/eco_swaps.txt: $(TOP)/eco_vt.hash
 $(TOP)/eco.hash: FORCE $(TOP)/route.odb $(TOP)/eco_swaps.txt eco_apply.py eco_setup.tcl eco.tcl eco_route.tcl eco_retry.tcl top_eco_route.tcl eco_check.tcl extract.tcl $(FLOW_COMMON) $(TOP_SETTINGS) $(TOP_SDC)
 	$(hash)
 $(TOP_ECO)/eco.odb: $(TOP)/eco.hash
-	rm -rf $(TOP)/eco_0 $(TOP_ECO)
+	rm -rf $(TOP)/eco_0 $(TOP)/eco_1 $(TOP_ECO)
 	mkdir -p $(TOP)/eco_0 $(TOP_ECO)/reports
 	$(call run,tcl_top,eco_apply,$(python) flow/eco_apply.py build/tcl_top/route.odb build/tcl_top/eco_swaps.txt build/tcl_top/eco_0/route.odb)
 	$(call run_in,tcl_top,build/tcl_top/eco_0,eco_setup,$(openroad) flow/eco_setup.tcl)
-	cp $(TOP)/eco_0/eco.odb $(TOP_ECO)/route.odb
+	mkdir -p $(TOP)/eco_1/reports
+	cp $(TOP)/eco_0/eco.odb $(TOP)/eco_1/route.odb
+	$(call run_in,tcl_top,build/tcl_top/eco_1,eco_extract,$(openroad) flow/eco_extract.tcl)
+	$(call run_in,tcl_top,build/tcl_top/eco_1,eco_vt,$(openroad) flow/eco_vt.tcl)
+	$(call run_in,tcl_top,build/tcl_top/eco_1,eco_apply,$(python) flow/eco_apply.py build/tcl_top/eco_1/route.odb build/tcl_top/eco_1/eco_swaps.txt build/tcl_top/eco/route.odb)
 	$(call run_in,tcl_top,build/tcl_top/eco,eco,$(openroad) flow/eco.tcl)
 	if [ -s $(TOP_ECO)/eco_plan.txt ]; then \
 	  $(call run_in,tcl_top,build/tcl_top/eco,eco_route,$(openroad) flow/top_eco_route.tcl); \
@@ -272,7 +278,7 @@ $(TOP_ECO)/eco.odb: $(TOP)/eco.hash
 	  cp $(TOP_ECO)/route.odb $(TOP_ECO)/eco.odb && cp $(TOP)/eco_0/reports/eco_drc.rpt $(TOP_ECO)/reports/eco_drc.rpt; \
 	fi
 	$(call run_in,tcl_top,build/tcl_top/eco,eco_check,$(openroad) flow/eco_check.tcl)
-	@cat $(TOP)/reports/eco_vt.txt $(TOP)/eco_0/reports/eco_setup.txt $(TOP_ECO)/reports/eco.txt
+	@cat $(TOP)/reports/eco_vt.txt $(TOP)/eco_0/reports/eco_setup.txt $(TOP)/eco_1/reports/eco_vt.txt $(TOP_ECO)/reports/eco.txt
 
 $(TOP)/fill.hash: FORCE $(TOP_ECO)/eco.odb top_fill.tcl $(FLOW_COMMON) $(TOP_SETTINGS)
 	$(hash)

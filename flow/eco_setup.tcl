@@ -62,7 +62,11 @@ foreach inst [$block getInsts] {
 # listed. in this session the resizer can resize but not buffer (RSZ-0075:
 # it builds changed nets from global routes, which a routed database lacks,
 # and repair_design stopped on RSZ-0074), so the buffers are placed here.
-set hold_margin_ps 5.0
+# the margin covers the whole reroute below, which took the worst hold at FF
+# from +5.0 ps (estimated, margin 5) to +2.3 ps on top-e8c, and leaves more
+# than the 3 ps under which the round after it (eco.tcl) buffers again at
+# the cost of another reroute (margin 8 not yet run)
+set hold_margin_ps 8.0
 set hold_setup_reserve_ps 30.0
 set hold_cell BUFx2_ASAP7_75t_L
 set hold_passes 4

@@ -145,3 +145,24 @@ What stays open
   differ by one split buffer and by the access points a pin (six in
   top-e8c, the router's default in top-e8d), but that is not measured.
 - No sign-off run has read any of these databases.
+
+Threshold swaps after the reroute (trial)
+-----------------------------------------
+
+Outside make, ``flow/eco_extract.tcl`` and ``flow/eco_vt.tcl`` ran (four
+threads, 61 s and 99 s) on top-e8c's rerouted database in a scratch folder.
+The flow's extraction read the two collector gather registers short
+(``gather_data[4]``: -2.9 ps, ``gather_data[16]``: -0.7 ps; the next
+endpoint, the column-0 read enable of the cluster table, +6.3 ps), and two
+SLVT swaps met them::
+
+    before setup_wns_ps -2.9 setup_tns_ps -3.6 hold_wns_ps 2.3
+    swap place10426 BUFx5_ASAP7_75t_L BUFx5_ASAP7_75t_SL
+    swap _41038_ OAI22x1_ASAP7_75t_L OAI22x1_ASAP7_75t_SL
+    after setup_wns_ps 1.2 setup_tns_ps 0.0 hold_wns_ps 2.3 swaps 2 passes 14
+
+The ECO stage now runs these swaps after the repair session (``eco_1/``),
+and the repair session's hold margin is 8 ps instead of 5, so that the
+reroute's loss (2.7 ps at FF on top-e8c) leaves the worst endpoint above the
+3 ps under which the slew and hold round would buffer again and route the
+whole top once more. Neither change has been run through make.

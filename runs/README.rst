@@ -655,12 +655,12 @@ Commits name the tree that the run used.
      - :doc:`top_r8_eco`
    * - top-e8d
      - top
-     - as top-e8c with the slew split in the session (commit 8e9e98a): stopped by hand at the session's end in the second routing iteration
+     - as top-e8c with the slew split in the session (commit 8e9e98a): the same 6 M6 shorts; stopped by hand at the session's end in the router's last iterations
      - ---
      - ---
      - ---
      - 0
-     - stopped
+     - 6
      - ---
      - ---
      - :doc:`top_r8_eco`

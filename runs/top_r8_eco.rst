@@ -56,9 +56,11 @@ Runs
        a buffer at their far loads in the same session (one net: 15 of the
        43 scan-enable loads of the configuration's clock gates moved to a
        BUFx6f, 90.2 um from the BUFx24)
-     - stopped by hand at the session's end, in the router's second
-       iteration (23,854 violations after the first); it had not reached the
-       point where top-e8c stood
+     - routed past the second iteration (23,854, 2,880, 1,648, 53, 13, 13,
+       then 6); the same 6 M6 shorts on the same three nets as top-e8c, so
+       the access points a pin do not cause them; stopped by hand at the
+       session's end among the router's last iterations, before the slew and
+       hold round
 
 Diagnosis
 ---------
@@ -140,10 +142,9 @@ What stays open
 - The six M6 shorts at three tile pins fed by delay buffers (top-e8c).
 - The repair session's new stops (a net near the slew limit without driver
   or load, no far load found) have not been seen to fire on a bad input.
-- top-e8d (commit 8e9e98a, the form now in the make file) has not finished
-  its routing; its figures are expected to be near top-e8c's, since the two
-  differ by one split buffer and by the access points a pin (six in
-  top-e8c, the router's default in top-e8d), but that is not measured.
+- top-e8d (commit 8e9e98a) did not finish; its timing after the reroute
+  was not read. The make file now holds the later form (commit 05173c3:
+  hold margin 8 ps, threshold swaps after the reroute), which has not run.
 - No sign-off run has read any of these databases.
 
 Threshold swaps after the reroute (trial)

@@ -2,7 +2,7 @@ CI_OUT := build/ci
 JOBS := 8
 CI_JOBS := 6
 
-.PHONY: signoff-tile signoff-top
+.PHONY: signoff-tile signoff-top top-layout
 .PHONY: all test test-model test-function test-fifo test-flow test-early test-floorplan cases place tile-place top-place layout signoff views
 .PHONY: own-checks check-scan check-scan-tile check-scan-top check-reset check-reset-tile check-reset-top
 .PHONY: check-vt check-vt-tile check-vt-top check-floorplan unit-cells
@@ -28,19 +28,27 @@ layout:
 # once the tile's views exist, its sign-off run goes beside the top's layout
 # (the top reads only the tile's views and stream), which saves the tile's
 # sign-off time from the whole run; the tile's run takes TILE_JOBS threads
-# beside the top flow's eight.
+# beside the top flow's eight. the top's run starts only after the tile's has
+# ended: its power check gives each tile copy the power of the tile's own run
+# and its levels check needs that run's verdict, and a top run started beside
+# the tile's (top-s8f) found no tile power and timed the drop without it.
 TILE_JOBS := 6
 signoff:
 	$(MAKE) -C flow tile-final tile-views
-	$(MAKE) -j 2 signoff-tile signoff-top
+	$(MAKE) -j 2 signoff-tile top-layout
+	$(MAKE) signoff-top
 	$(MAKE) flat-timing
 	$(MAKE) own-checks
 
 signoff-tile:
 	signoff run signoff/tcl_tile.toml -j $(TILE_JOBS) --record --out build/signoff/tcl_tile
 
-signoff-top:
+top-layout:
 	$(MAKE) -C flow top-gds top-final
+
+# needs the tile's sign-off run in build/signoff/tcl_tile (make signoff-tile)
+signoff-top: top-layout
+	test -s build/signoff/tcl_tile/report.json || { echo "signoff-top: run make signoff-tile first"; exit 1; }
 	signoff run signoff/tcl_top.toml -j $(JOBS) --record --out build/signoff/tcl_top
 
 # hand-off views of both levels: stream, gate netlist, abstract, Liberty and

@@ -403,3 +403,85 @@ few. The pin arrival is read at the tile's clock input buffer, not at the
 pin itself, and no register is counted on a port path that only unconstrained
 paths reach. The top's clock tree was not changed, so the hold misses between
 tiles 3 and 4 and the pin skew stay open.
+
+Top-e8e with tile-r4
+--------------------
+
+``make flat-timing`` ran on the final databases of top-e8e (commit 05173c3,
+signed-off tile of tile-r4) with the same script, two sessions at a time,
+four threads each, beside the top's sign-off run. Every session reads 3,408
+unannotated drivers, all of them outputs with no net (the tree's dummy
+loads), and no partially annotated one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup WNS (ps)
+     - hold WNS (ps)
+     - hold TNS (ps)
+     - hold endpoints
+   * - func, SS
+     - +3.5
+     - +13.4
+     - 0
+     - 0
+   * - func, TT
+     - +144.8
+     - +13.6
+     - 0
+     - 0
+   * - func, FF
+     - +203.8
+     - -5.9
+     - -549.7
+     - 303
+   * - shift, SS
+     - +337.4
+     - +13.4
+     - 0
+     - 0
+   * - shift, TT
+     - +489.6
+     - +16.0
+     - 0
+     - 0
+   * - shift, FF
+     - +574.1
+     - -1.8
+     - -4.9
+     - 5
+
+Between neighbours every pair holds setup and hold with no miss (hold 9.0 ps
+or more at FF, between tiles 3 and 4), and the clock pins of neighbouring
+tiles lie within 8.7 ps of each other at every corner (10 ps allowed; 36 ps
+in top-r1). The port registers lie within 23.3 ps (tiles) and 22.7 ps (top)
+of the mean at SS; at FF the top's 100 port registers reach 43.9 ps, inside
+the 50 ps allowed.
+
+Every hold miss at FF is a path from a load-bus register of the top
+(``g_load[k].u_stage``) into a tile, ending at the tile's load-stage
+registers (for example ``g_load[6].u_stage.load_data0[8]_reg`` to
+``u_tile6/g_slice[0].u_slice.load_eta[0]_reg``, -5.9 ps), and in shift mode
+at the tile's ``u_load`` capture gate and ``word_valid_reg``. The top's
+sign-off run, which times the tile by its Liberty view, reads +6.5 ps on the
+first of these paths and +6.2 ps at worst (``u_tile3/load_data0[43]``).
+
+The difference is in the tile's FF view. Its hold constraint on
+``load_data0[8]`` is 123.5 ps (fall), while a session of the tile alone at FF
+(``sta``, the tile's final netlist and SPEF, its functional SDC, propagated
+clocks) times the same path as 187.3 ps of clock tree plus 6.0 ps of library
+hold less 57.9 ps of data path, 135.4 ps after the clock pin, 11.9 ps more
+than the view. The flat session agrees with the tile alone: clock at the
+tile's register 189.0 ps after its pin, data path 59.3 ps. Writing the FF
+model again in a scratch session with plain input delays on that pin (no
+reference register) gave the same 123.5 ps, so the SDC's reference pin is not
+the cause, and the cause inside ``write_timing_model`` was not found. The
+view's ``max_clock_tree_path`` at FF is 184.9 ps, under the 187.3 ps that the
+same session times to this register.
+
+Not yet tried: a hold margin of about 12 ps more at the tiles' load inputs in
+the top's repair session, or views whose hold constraints are checked against
+the tile's own timing before the top uses them. Either reruns the top's ECO
+stage (about 90 minutes) or the top from synthesis, and neither fitted in the
+session after the sign-off run.

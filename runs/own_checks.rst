@@ -327,6 +327,47 @@ Each check that the project writes was run once on an input made to fail it.
 The stand-in, the broken model and RTL copies, the broken netlists and
 databases and the unit benches were scratch files and are not kept.
 
+Results on the final databases (top-e8e, tile-r4)
+-------------------------------------------------
+
+``make own-checks`` ran on the final databases of the signed-off tile
+(tile-r4) and of the top after its ECO round (top-e8e, commit 05173c3),
+beside the top's sign-off run and flat timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan, tile
+     - pass: chain 0 of 3,558 flops (not inverting), chain 1 of 3,559
+       (inverting), each pattern out after exactly that many shifts
+   * - scan, top
+     - fail at first: the simulation ran past its 600 s time-out at shift
+       3,672 of 4,094, with the machine loaded by the sign-off run and flat
+       timing; run again alone (``make check-scan-top``, 10 min 17 s in all)
+       it passed: 24 chains, 69,389 flops, chains 0 to 15 of 4,068 to 4,070
+       flops, chains 16 to 23 of 536 or 537, each pattern out after exactly
+       that many shifts
+   * - reset, tile
+     - pass: ``clu_out_valid``, ``hit_out_valid`` known from cycle 0,
+       ``clu_out_column_valid`` from cycle 1, in the netlist and the RTL
+   * - reset, top
+     - pass: ``link_valid``, ``hit_out_valid`` and ``lost_sectors`` known from
+       cycle 0 in the netlist and the RTL
+   * - threshold flavours
+     - pass: SLVT 0.7% of 73,771 logic cells in the tile, 0.5% of 56,512 in
+       the top (35% allowed)
+   * - floorplan, tile
+     - pass: die 110.592 x 165.780 um (aspect 1.499), 52.1% after placement
+       and 55.2% in the final database
+
+The top's scan simulation took 4.3 minutes on the placed top-r1 and over ten
+minutes on top-e8e, whose chains are longer by the load and result stages
+(4,068 against 3,957 flops) and whose netlist holds the ECO's delay buffers;
+its 600 s time-out is too close for a loaded machine, which is listed as
+open. The time-out was not changed.
+
 Not checked
 -----------
 
@@ -336,4 +377,4 @@ covers. The tile's control outputs are registers of its inputs, so the reset
 check finds a missing reset there only because the inputs are unknown during
 the reset. The reset check does not follow a sector through the design, and
 it does not check the values of the control outputs, only that they are
-known. None of the checks has run on a routed database.
+known.

@@ -195,8 +195,16 @@ it covers at five points 4 um apart along the pad's length.
 Each tile draws the power of its own sign-off run (18.67 mW), and each SRAM
 4 mW on top of its Liberty power, which overstates the SRAMs' share.
 
-The drop was measured by the sign-off command on run top-r1, at the top's
-power of 242 mW (TT), which draws 0.35 A at 0.7 V.
+The drop was measured by the sign-off command on the final database of
+top-e8e (run top-r8 after its ECO round, grid of commit 05173c3), at the top's
+workload power of 265.6 mW (TT, counted over the full-occupancy window from
+393 to 2632 ns), in which each tile copy draws the 21.01 mW of its own
+sign-off run and each SRAM 4 mW on top of its Liberty power. The figures are
+those of the whole sign-off run top-s8g (SIGNOFF PASS) and of a power and
+drop run (``--only power,ir``) before it, which read the same; the maps come
+from the latter. Both started after the tile's run tile-s6 had ended; the
+whole run top-s8f, started beside tile-s6, found no tile power (97.5 mW in
+all) and read 1.127% and 1.056%.
 
 .. list-table::
    :header-rows: 1
@@ -206,12 +214,12 @@ power of 242 mW (TT), which draws 0.35 A at 0.7 V.
      - at 1.25 times
      - budget at 1.25 times
    * - VDD
-     - 9.85% (68.9 mV)
-     - 12.3%
+     - 1.155% (8.08 mV)
+     - 1.44%
      - 2.375%
    * - VSS
-     - 14.69% (102.8 mV)
-     - 18.4%
+     - 1.091% (7.64 mV)
+     - 1.36%
      - 2.375%
 
 .. image:: images/top_ir_vdd.png
@@ -223,11 +231,16 @@ power of 242 mW (TT), which draws 0.35 A at 0.7 V.
    :alt: VSS drop of the top at 1.25 times the workload power
 
 The maps are drawn like the tile's, in 2 um pixels, with red at 2.375% of the
-supply (the top's share at 1.25 times the power). The tiles show white, since
-only their supply pins belong to the top's analysis. That run used the first
-top grid, with 1.6 um M8 and M9 straps at 25 um and no grid of the SRAMs' own,
-and missed the budget by a factor of six to eight at the west cluster-table
-SRAMs (``runs/top_ir.rst``).
+supply (the top's share at 1.25 times the power), from the per-pin voltages
+of that run scaled by 1.25. The tiles show white, since only their supply
+pins belong to the top's analysis. The worst drop of both nets lies at the
+track-table SRAMs in the middle of the strip (VDD at
+``u_track_table.g_macro[1]``, 468.4, 15.1 um; VSS at ``g_macro[2]``,
+515.1, 14.7 um); the cluster-table SRAMs at the west end, where the first
+grid missed, now read less. Top-r1, on the first grid (1.6 um M8 and M9
+straps at 25 um, no grid of the SRAMs' own), read 9.85% (VDD) and 14.69%
+(VSS) at 242 mW and missed the budget by a factor of six to eight at the
+west cluster-table SRAMs (``runs/top_ir.rst``).
 
 The present grid was judged by the flow's analysis on the placed top of run
 top-g5 (die 983.88 x 221.94 um, 20 by 5 bumps), regridded after its supply

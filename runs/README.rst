@@ -644,18 +644,18 @@ Commits name the tree that the run used.
      - :doc:`top_r8_eco`
    * - top-e8c
      - top
-     - as top-e8a, the whole top routed again on its guides: routed, 6 M6 shorts at three tile pins; the slew and hold round stopped on negative setup
+     - as top-e8a, the whole top routed again on its guides: routed with no violation (6 M6 shorts at three tile pins from the 7th to the 43rd iteration, cleared by the 62nd); the slew and hold round stopped on negative setup
      - -2.9
      - ---
      - +2.3 (FF)
      - 0
-     - 6
+     - 0
      - ---
      - ---
      - :doc:`top_r8_eco`
    * - top-e8d
      - top
-     - as top-e8c with the slew split in the session (commit 8e9e98a): the same 6 M6 shorts; stopped by hand at the session's end in the router's last iterations
+     - as top-e8c with the slew split in the session (commit 8e9e98a): the same 6 M6 shorts at the iterations where top-e8c held them; stopped by hand at the session's end in the router's stubborn-tile iterations
      - ---
      - ---
      - ---
@@ -664,6 +664,105 @@ Commits name the tree that the run used.
      - ---
      - ---
      - :doc:`top_r8_eco`
+   * - top-e8e
+     - top
+     - ``make -C flow top-eco`` at 05173c3: repair session (1,875 delay buffers, hold margin 8 ps, 12 resized, one slew split), whole top routed again (0 violations at the 54th iteration), no swap and no edit after it
+     - +3.5
+     - 0
+     - +6.2 (FF)
+     - 0
+     - 0
+     - ---
+     - ---
+     - :doc:`top_r8_eco`
+   * - top-pv
+     - top
+     - preview outside make: top-e8c with two SLVT swaps to GDS and a whole sign-off run (not recorded), stopped in its routing check; slack, electrical, lvs, drc, ir and the rest reached pass
+     - ---
+     - ---
+     - ---
+     - 0
+     - 0
+     - ---
+     - ---
+     - :doc:`top_r8_eco`
+   * - top-s8e
+     - top
+     - whole sign-off run on top-e8e (recorded): 28 checks pass, ``levels`` fails since the tile's run was not in the same build folder
+     - +3.5
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - ---
+     - ---
+     - :doc:`top_r8_eco`
+   * - tile-s6
+     - tile
+     - sign-off of tile-r4's final database again (recorded), beside top-s8f: SIGNOFF PASS, 27 checks, figures as tile-s5
+     - +16.3
+     - ---
+     - +2.0
+     - 0
+     - 0
+     - ---
+     - 9,725
+     - :doc:`top_r8_eco`
+   * - top-s8f
+     - top
+     - whole sign-off run on top-e8e (recorded) with tile-s6 beside it: 28 checks pass, ``levels`` fails again, and power (97.5 mW) left out the tiles' own power, since the tile's run had not ended when the top's began
+     - +3.5
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - ---
+     - ---
+     - :doc:`top_r8_eco`
+   * - top-pwr
+     - top
+     - power and drop alone on top-e8e after tile-s6 (not recorded): 265.6 mW with each tile at its run's 21.01 mW; drop 1.155% VDD, 1.091% VSS
+     - ---
+     - ---
+     - ---
+     - ---
+     - ---
+     - ---
+     - ---
+     - :doc:`top_r8_eco`
+   * - top-s8g
+     - top
+     - whole sign-off run on top-e8e (recorded) after tile-s6 had ended: SIGNOFF PASS, 29 checks; power 265.6 mW with each tile at its run's 21.01 mW, drop 1.155% VDD, 1.091% VSS
+     - +3.5
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - ---
+     - ---
+     - :doc:`top_r8_eco`
+   * - flat-e8e
+     - both
+     - ``make flat-timing`` on top-e8e with tile-r4: setup met everywhere; hold -5.9 ps at FF (func, 303 load-bus paths into the tiles), -1.8 ps (shift, 5); neighbours' clock pins within 8.7 ps
+     - +3.5
+     - 0
+     - -5.9 (FF)
+     - ---
+     - ---
+     - ---
+     - ---
+     - :doc:`flat_timing`
+   * - own-e8e
+     - both
+     - ``make own-checks`` on the final databases of top-e8e and tile-r4: all pass; the top's scan simulation passed alone after one time-out beside other runs
+     - ---
+     - ---
+     - ---
+     - ---
+     - ---
+     - ---
+     - ---
+     - :doc:`own_checks`
    * - top-s7
      - top
      - part of a sign-off run on routed top-r7's swapped database (not recorded): routing, drop and nine more checks pass

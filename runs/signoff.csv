@@ -18,18 +18,18 @@ tcl_tile,timed_endpoints,31892
 tcl_tile,wire_length_um,439584
 tcl_top,bench_full_end_ns,2632
 tcl_top,bench_full_start_ns,393
-tcl_top,bench_latency_cycles,192
+tcl_top,bench_latency_cycles,193
 tcl_top,bench_sector_cycles,64
-tcl_top,cell_area_um2,8318.87
-tcl_top,core_area_um2,193039
-tcl_top,die_area_um2,201639
-tcl_top,excepted_endpoints,3832
-tcl_top,exceptions,14
-tcl_top,hold_slack_ns,-0.056642
-tcl_top,max_delays_ns,1
+tcl_top,cell_area_um2,9015.72
+tcl_top,core_area_um2,209401
+tcl_top,die_area_um2,218362
+tcl_top,excepted_endpoints,4720
+tcl_top,exceptions,15
+tcl_top,hold_slack_ns,0.00621
+tcl_top,max_delays_ns,2.8
 tcl_top,period_ns,1
-tcl_top,power_mw,242.351
-tcl_top,setup_slack_ns,-0.121685
-tcl_top,synth_cells,42505
-tcl_top,timed_endpoints,58510
-tcl_top,wire_length_um,860923
+tcl_top,power_mw,265.618
+tcl_top,setup_slack_ns,0.003538
+tcl_top,synth_cells,45108
+tcl_top,timed_endpoints,66214
+tcl_top,wire_length_um,768405

@@ -44,11 +44,11 @@ Runs
      - 8
      - every signal wire goes before routing, and the router lays the whole
        top again on the guides that the database keeps for every net
-     - routed past the second iteration (violations 23,798, 3,035, 1,862,
-       29, 8, then 6 to the 64th), 6,117 s for the session; 6 shorts left
-       on M6 (below); by the flow's extraction setup -2.9 ps, hold +2.3 ps,
-       no slew violator; the slew and hold round (``eco.tcl``) then stopped
-       on the negative setup, as it is written to
+     - routed with no violation (23,798, 3,035, 1,862, 29, 8, then 6 from
+       the 7th to the 43rd iteration, 0 at the 62nd), 6,117 s for the
+       session; by the flow's extraction setup -2.9 ps, hold +2.3 ps, no
+       slew violator; the slew and hold round (``eco.tcl``) then stopped on
+       the negative setup, as it is written to
    * - top-e8d
      - 8e9e98a (main)
      - 7
@@ -61,6 +61,18 @@ Runs
        the access points a pin do not cause them; stopped by hand at the
        session's end among the router's last iterations, before the slew and
        hold round
+
+   * - top-e8e
+     - 05173c3 (main)
+     - 8
+     - as top-e8d, with a hold margin of 8 ps in the repair session, and
+       threshold swaps found again on the rerouted top (``eco_1/``) before
+       the slew and hold round
+     - routed with no violation (23,929, 2,666, 1,695, 58, 13, then 8 from
+       the 7th to the 43rd iteration, 0 at the 54th), 5,085 s for the
+       session; by the flow's extraction setup +3.5 ps, hold +6.2 ps at FF,
+       no slew violator; no swap and no edit in the rounds after it, and
+       ``eco_check.tcl`` passed
 
 Diagnosis
 ---------
@@ -102,7 +114,12 @@ Whole reroute (top-e8c)
 
 Routing the whole top again passed the iteration where every incremental
 attempt stopped, and converged like the route stage (23,686, 2,798, 1,719,
-40, ..., 0 there) except for six shorts that no later iteration removed::
+40, ..., 0 there), but held six shorts from the 7th iteration to the 43rd
+and reached no violation only at the 62nd, about 15 minutes of the
+session. (An earlier form of this record, written while the run was at
+those iterations, said that no iteration removed them; the log of the
+finished run, read later, shows 5, 4, 2 and 0 violations in the 44th to
+62nd iterations, and an empty ``eco_drc.rpt``.) The six were::
 
     violation type: Short
         srcs: inst:u_tile6 net:eco_hold_752_net
@@ -121,10 +138,12 @@ Each marker is an M6 shape 0.5 um wide and 32 nm tall at y = 56.0 um, 4.2 um
 inside the tile's outline, on the tile's lowest M6 VDD strap (y = 4.02 to
 4.308 um in the tile's abstract), where the abstract blocks M6 over the
 whole tile. Why the router put a shape of these nets there, 3.7 um north of
-the pin, was not found: the route database was not opened. Not yet tried: a
-routing blockage at the top over the tiles' south edge strip, or delay
-buffers for tile pins placed a few rows south of the pin, so that the
-router approaches the pin as the route stage did (it had no marker there).
+the pin, was not found: the route database was not opened. The router's
+report after the 60th iteration still held two of them, then 32 nm tall at
+y = 52.544 um, just north of the pins' top edge, so the router was reaching
+the M5 pins from M6 above, where the abstract blocks M6; it found another
+approach in the 62nd iteration. Since they cost about 15 minutes and leave
+no marker, the flow was not changed for them.
 
 Setup after the whole reroute read -2.9 ps by the flow's extraction, against
 +5.1 ps estimated before routing: the reroute moved every wire, not only the
@@ -134,19 +153,6 @@ met a larger loss on top-r8 (-103.4 to +5.0 ps); running them again on the
 rerouted database, before the slew and hold round, is the next step. Hold
 (+2.3 ps at FF by the flow) and slew (no violator) were met by the flow's
 extraction on top-e8c; sign-off has not read this database.
-What stays open
----------------
-
-- Setup after the whole reroute (-2.9 ps on top-e8c by the flow): threshold
-  swaps on the rerouted database are not yet a step of the ECO stage.
-- The six M6 shorts at three tile pins fed by delay buffers (top-e8c).
-- The repair session's new stops (a net near the slew limit without driver
-  or load, no far load found) have not been seen to fire on a bad input.
-- top-e8d (commit 8e9e98a) did not finish; its timing after the reroute
-  was not read. The make file now holds the later form (commit 05173c3:
-  hold margin 8 ps, threshold swaps after the reroute), which has not run.
-- No sign-off run has read any of these databases.
-
 Threshold swaps after the reroute (trial)
 -----------------------------------------
 
@@ -167,3 +173,130 @@ and the repair session's hold margin is 8 ps instead of 5, so that the
 reroute's loss (2.7 ps at FF on top-e8c) leaves the worst endpoint above the
 3 ps under which the slew and hold round would buffer again and route the
 whole top once more. Neither change has been run through make.
+
+Top-e8e: the ECO stage through make
+-----------------------------------
+
+``THREADS=8 make -C flow top-eco`` at commit 05173c3 reran the stage from
+top-r8's routed database (build folder of top-r8; the tile's stages were up
+to date and did not run). The repair session's own lines::
+
+    eco_setup: before setup_wns_ps 5.0 setup_tns_ps 0.0 hold_wns_ps -28.3 setup_violations 0
+    eco_setup: hold pass 1, 1032 endpoints under 8.0 ps, 1032 buffers
+    eco_setup: hold pass 2, 547 endpoints under 8.0 ps, 547 buffers
+    eco_setup: hold pass 3, 205 endpoints under 8.0 ps, 205 buffers
+    eco_setup: hold pass 4, 91 endpoints under 8.0 ps, 91 buffers
+    eco_setup: slew split of net3274: 43 loads, far 90.2 um, 15 moved to eco_split_0
+    eco_setup: edits new_cells 1876 resized_cells 12 hold_buffers 1875 hold_skipped 0 slew_splits 1 rerouted_nets 2931
+    eco_setup: after repair (changed nets estimated) setup_wns_ps 5.1 setup_tns_ps 0.0 hold_wns_ps 8.0 setup_violations 0
+
+The router held 8 violations from its 7th to its 43rd iteration (M6 shorts
+at tile pins fed by delay buffers, at y = 56.0 um as on top-e8c) and reached
+none at the 54th; the session took 5,085 s, 1 h 19 min of it in detailed
+routing, with a peak of 20.3 GB. On the rerouted top the flow's extraction
+read setup +3.5 ps and hold +6.2 ps at FF, so the threshold swaps of
+``eco_1/`` found nothing to swap, and the slew and hold round planned no
+edit::
+
+    before setup_wns_ps 3.5 setup_tns_ps 0.0 hold_wns_ps 6.2
+    after setup_wns_ps 3.5 setup_tns_ps 0.0 hold_wns_ps 6.2 swaps 0 passes 1
+    before setup_wns_ps 3.5 hold_wns_ps 6.2 slew_violators 0
+    after setup_wns_ps 3.5 hold_wns_ps 6.2 slew_violators 0 route_violations 0
+
+The stage's times: eco_setup 5,085 s, eco_extract 45 s, eco_vt 56 s,
+eco 92 s, eco_check 95 s. ``make signoff-top`` then wrote fill, GDS, bumps
+and the final reports (about 6 minutes).
+
+Sign-off preview on top-e8c (outside make)
+------------------------------------------
+
+While top-e8e ran, top-e8c's rerouted database with the two SLVT swaps of
+the trial above went through fill, GDS, bumps and the final stage by hand
+(``flow/stage.sh`` with the make file's commands, six threads) and into a
+whole sign-off run in a scratch folder, without ``--record``. It passed
+slack and electrical except that the pending rows for them had nothing left
+to fail, and passed every other check it reached (lvs, grid, placement,
+power, drc, crossings, ir and the function checks); it was stopped in its
+routing check when top-e8e was ready, to free the machine. This database was
+not made by make and is not kept.
+
+Sign-off of top-e8e
+-------------------
+
+With the rows ``tcl_top:slack``, ``tcl_top:routing`` and
+``tcl_top:electrical`` taken out of ``signoff/pending``, the whole sign-off
+run top-s8e (``make signoff-top``, eight jobs, 78 minutes) passed 28 checks
+and failed one, ``levels``: "tcl_tile: no run of its own has judged this
+GDS". The tile's own run tile-s5 judged the same GDS (the same SHA-256), but
+in another folder; the check reads the tile's run under ``build/signoff``.
+Its figures, recorded in ``runs/signoff.csv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - top-s8e
+   * - setup, worst of every mode and corner
+     - +3.5 ps (func, SS, ``g_result[2].u_stage.selected_reg`` to
+       ``u_collector.gather_data[16]_reg``)
+   * - hold, worst
+     - +6.2 ps (FF, ``g_load[3].u_stage.load_data0[43]_reg`` to
+       ``u_tile3/load_data0[43]``)
+   * - slew, capacitance
+     - 0 pins over; worst slew 315.3 ps at SS (320 ps allowed)
+   * - clocks
+     - port registers within 22.5 ps (core_clk) and 32.6 ps (rx_clk) of the
+       mean at SS; clock-pin slew 36.3 ps at TT
+   * - routing, drc, lvs
+     - 0 markers, 0 opens, 0 shorts; 258 rules of the deck with no marker;
+       LVS 7 of 7
+   * - power, ir
+     - 97.5 mW, of which 65.6 mW in macros; drop 1.127% (VDD) and 1.056%
+       (VSS); in this run the tiles' power was not their own run's, since
+       that run was not found (see ``levels``)
+   * - goals
+     - latency 193 cycles, sector spacing 64, die 218,362 um2
+
+The run was repeated as top-s8f, with the tile's run tile-s6 beside it
+(``make -j 2 signoff-tile signoff-top``, as ``make signoff`` then ran them),
+so that the tile's run would stand under ``build/signoff/tcl_tile``. Tile-s6
+ended in SIGNOFF PASS with 27 checks and the figures of tile-s5 (same
+database) after about 35 minutes. Top-s8f, about 95 minutes beside it and
+the steps below, gave the figures of top-s8e and failed ``levels`` with the
+same line, although tile-s6 had passed long before its end; its power check
+(finished before tile-s6) noted that the tile's power was only what its
+Liberty states, and read 97.5 mW. So a top's run started beside the tile's
+does not see it: both the tiles' power and the ``levels`` verdict are taken
+from the tile's run as it stands when the top's run needs it (read here from
+the notes; the command's source was not read).
+
+A power and drop run on the top (``--only power,ir``, its own folder),
+started after tile-s6 had ended, counted each tile at its run's 21.01 mW::
+
+    power total 265.6 mW on the run test=workload, mode func, corner TT
+    ir drop/VSS 1.091 % (at most 1.9), 7.64 mV at u_track_table.g_macro[2].u_sram.u_macro (515.096, 14.736)
+    ir drop/VDD 1.1549 % (at most 1.9), 8.08 mV at u_track_table.g_macro[1].u_sram.u_macro (468.44, 15.12)
+
+``make signoff`` now starts the top's sign-off run only after the tile's has
+ended (the tile's run still goes beside the top's layout), and ``make
+signoff-top`` stops when the tile's run is missing. That stop was seen to
+fire once, in a work tree whose build folder holds no tile run (``make -o
+top-layout signoff-top``): "signoff-top: run make signoff-tile first", exit
+2.
+
+The whole run was then made again, top-s8g, after tile-s6 had ended
+(``signoff run signoff/tcl_top.toml -j 8 --record``, its own folder):
+SIGNOFF PASS with 29 checks passed, in 74 minutes::
+
+    PASS  power        4 of 4 items passed, 2206 s
+            note: each tcl_tile counts with the 21.01 mW of its own run
+    PASS  ir           2 of 2 items passed, 4104 s
+    PASS  routing      6 of 6 items passed, 4446 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS tcl_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its timing, slew, clock, routing and DRC figures are those of top-s8e in the
+table above (same database); power is 265.6 mW and the drop 1.155% (VDD, 8.08 mV at the track-table SRAM of
+``g_macro[1]``) and 1.091% (VSS, 7.64 mV at ``g_macro[2]``), as in the power
+and drop run.
+Its figures are the top's rows of ``runs/signoff.csv``.

@@ -483,5 +483,5 @@ same session times to this register.
 Not yet tried: a hold margin of about 12 ps more at the tiles' load inputs in
 the top's repair session, or views whose hold constraints are checked against
 the tile's own timing before the top uses them. Either reruns the top's ECO
-stage (about 90 minutes) or the top from synthesis, and neither fitted in the
-session after the sign-off run.
+stage (about 90 minutes) or the top from synthesis, and neither has been
+run.

@@ -145,7 +145,7 @@ tile-check: $(TILE)/place.odb
 TILE_VIEW_SOURCE ?= final
 TILE_VIEWS := $(foreach corner,SS TT FF,$(TILE)/views/tcl_tile_$(corner).lib)
 tile-views: $(TILE_VIEWS)
-$(TILE)/views.hash: FORCE $(TILE)/$(TILE_VIEW_SOURCE).odb views.tcl extract.tcl $(FLOW_COMMON) $(TILE_SETTINGS) $(TILE_SDC)
+$(TILE)/views.hash: FORCE $(TILE)/$(TILE_VIEW_SOURCE).odb views.tcl view_derate.tcl view_derate.py extract.tcl $(FLOW_COMMON) $(TILE_SETTINGS) $(TILE_SDC)
 	$(hash)
 $(TILE)/views/tcl_tile_%.lib: $(TILE)/views.hash
 	$(call run,tcl_tile,views_$*,env CORNER=$* VIEW_SOURCE=$(TILE_VIEW_SOURCE) $(openroad) flow/views.tcl)
@@ -252,14 +252,14 @@ $(TOP)/route.odb: $(TOP)/route.hash
 # two swaps met it in a trial outside make); the tile's slew and hold round
 # (eco.tcl) then plans on the result in eco/; top_eco_route.tcl routes again
 # only if it planned an edit, and eco_check.tcl judges the result.
-$(TOP)/eco_vt.hash: FORCE $(TOP)/route.odb eco_extract.tcl eco_vt.tcl extract.tcl $(FLOW_COMMON) $(TOP_SETTINGS) $(TOP_SDC)
+$(TOP)/eco_vt.hash: FORCE $(TOP)/route.odb eco_extract.tcl $(TILE_VIEWS) eco_vt.tcl extract.tcl $(FLOW_COMMON) $(TOP_SETTINGS) $(TOP_SDC)
 	$(hash)
 $(TOP)/eco_swaps.txt: $(TOP)/eco_vt.hash
 	rm -f $(TOP)/eco_vt.spef
 	$(call run,tcl_top,eco_extract,$(openroad) flow/eco_extract.tcl)
 	$(call run,tcl_top,eco_vt,$(openroad) flow/eco_vt.tcl)
 
-$(TOP)/eco.hash: FORCE $(TOP)/route.odb $(TOP)/eco_swaps.txt eco_apply.py eco_setup.tcl eco.tcl eco_route.tcl eco_retry.tcl top_eco_route.tcl eco_check.tcl extract.tcl $(FLOW_COMMON) $(TOP_SETTINGS) $(TOP_SDC)
+$(TOP)/eco.hash: FORCE $(TOP)/route.odb $(TOP)/eco_swaps.txt $(TILE_VIEWS) eco_apply.py eco_setup.tcl eco.tcl eco_route.tcl eco_retry.tcl top_eco_route.tcl eco_check.tcl extract.tcl $(FLOW_COMMON) $(TOP_SETTINGS) $(TOP_SDC)
 	$(hash)
 $(TOP_ECO)/eco.odb: $(TOP)/eco.hash
 	rm -rf $(TOP)/eco_0 $(TOP)/eco_1 $(TOP_ECO)
@@ -302,7 +302,7 @@ $(TOP)/bumps_VDD.loc: $(TOP)/bumps.hash
 	$(call run,tcl_top,bumps,$(python) flow/bumps.py build/tcl_top/final.odb signoff/tcl_top_bumps.toml build/tcl_top/bumps)
 	@grep "^bumps:" $(TOP)/logs/bumps.log
 
-$(TOP)/final_report.hash: FORCE $(TOP)/final.odb $(TOP)/bumps_VDD.loc top_final.tcl top_ir.tcl extract.tcl $(FLOW_COMMON) $(TOP_SETTINGS) $(TOP_SDC)
+$(TOP)/final_report.hash: FORCE $(TOP)/final.odb $(TOP)/bumps_VDD.loc $(TILE_VIEWS) top_final.tcl top_ir.tcl extract.tcl $(FLOW_COMMON) $(TOP_SETTINGS) $(TOP_SDC)
 	$(hash)
 $(TOP)/reports/final_summary.txt: $(TOP)/final_report.hash
 	$(call run,tcl_top,final_report,$(openroad) flow/top_final.tcl)
@@ -313,7 +313,7 @@ $(TOP)/reports/final_summary.txt: $(TOP)/final_report.hash
 # hand-off views of the routed top, one corner a session as for the tile
 TOP_LIBS := $(foreach corner,SS TT FF,$(TOP)/views/tcl_top_$(corner).lib)
 top-views: $(TOP_LIBS)
-$(TOP)/views.hash: FORCE $(TOP)/final.odb $(TILE_VIEWS) views.tcl extract.tcl $(FLOW_COMMON) $(TOP_SETTINGS) $(TOP_SDC)
+$(TOP)/views.hash: FORCE $(TOP)/final.odb $(TILE_VIEWS) views.tcl view_derate.tcl view_derate.py extract.tcl $(FLOW_COMMON) $(TOP_SETTINGS) $(TOP_SDC)
 	$(hash)
 $(TOP)/views/tcl_top_%.lib: $(TOP)/views.hash
 	$(call run,tcl_top,views_$*,env CORNER=$* VIEW_SOURCE=final $(openroad) flow/views.tcl)

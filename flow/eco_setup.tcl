@@ -65,11 +65,16 @@ foreach inst [$block getInsts] {
 # the margin covers the whole reroute below, which took the worst hold at FF
 # from +5.0 ps (estimated, margin 5) to +2.3 ps on top-e8c, and leaves more
 # than the 3 ps under which the round after it (eco.tcl) buffers again at
-# the cost of another reroute (margin 8 not yet run)
+# the cost of another reroute (margin 8 ran on top-e8e: +6.2 ps at sign-off).
+# passes: one buffer of about 10 ps at FF for each endpoint a pass. with the
+# tile's views derated (view_derate.tcl) the top started at -38.5 ps and four
+# passes left 238 endpoints and -2.2 ps (top-e9, stopped before its reroute),
+# which the next round would buffer at the cost of a second reroute; six
+# passes cover 46 ps
 set hold_margin_ps 8.0
 set hold_setup_reserve_ps 30.0
 set hold_cell BUFx2_ASAP7_75t_L
-set hold_passes 4
+set hold_passes 6
 
 global_route -start_incremental
 if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin_ps} {

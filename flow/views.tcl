@@ -30,3 +30,15 @@ if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $out/views/$design.lef
   write_verilog $out/views/$design.v
 }
+
+# the model leaves out the SDC's derates: its setup and hold constraints are
+# measured again with and without them, and the derated figures written into
+# the view once the nominal ones equal the model's (view_derate.tcl)
+source flow/view_derate.tcl
+set checks $out/views/$design\_$corner
+view_check_constraints $out/views/$design\_$corner.lib $checks.checks_derated.txt
+unset_timing_derate
+view_check_constraints $out/views/$design\_$corner.lib $checks.checks_nominal.txt
+puts [exec python3 flow/view_derate.py $out/views/$design\_$corner.lib $checks.checks_nominal.txt \
+  $checks.checks_derated.txt $out/reports/views_derate_$corner.txt \
+  {*}[expr {[info exists ::view_keep_ports] ? $::view_keep_ports : {}}] 2>@1]

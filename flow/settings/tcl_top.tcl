@@ -117,3 +117,14 @@ set gds_allow_empty {fakeram7_128x64 fakeregfile_128x64}
 set bump_pitch 50
 set bump_pad 16
 set bump_volts 0.7
+
+# inputs whose check arcs in the timing views may be left as write_timing_model
+# wrote them, without derates, where the timer's own measurement of the arc
+# differs from the model's (view_derate.py lists each such arc in
+# reports/views_derate_CORNER.txt). the resets are bounded by the SDC's
+# set_max_delay -ignore_clock_latency, not by a cycle, and their setup arcs read
+# about 340 ps (core_clk) and 1,780 ps (rx_clk) apart on top-e8e at FF; the
+# arcs of scan_en into rx_clk read about 2,250 ps apart there, and why was not
+# found. scan_en is held at 0 in function mode, and the other arcs of these
+# ports are derated as measured
+set view_keep_ports {core_rst_n rx_rst_n scan_en}

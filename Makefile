@@ -1,8 +1,10 @@
 CI_OUT := build/ci
 JOBS := 8
+# the top's sign-off run, beside one flat timing session of four threads
+TOP_JOBS := 10
 CI_JOBS := 6
 
-.PHONY: signoff-tile signoff-top top-layout
+.PHONY: signoff-tile signoff-top top-layout flat-timing-serial
 .PHONY: all test test-model test-function test-fifo test-flow test-early test-floorplan cases place tile-place top-place layout signoff views
 .PHONY: own-checks check-scan check-scan-tile check-scan-top check-reset check-reset-tile check-reset-top
 .PHONY: check-vt check-vt-tile check-vt-top check-floorplan unit-cells
@@ -24,24 +26,30 @@ layout:
 	$(MAKE) -C flow tile-final tile-views
 	$(MAKE) -C flow top-gds top-final
 
-# sign-off of every level, recorded in runs/signoff.csv, then the own checks.
+# sign-off of every level, recorded in runs/signoff.csv, and the own checks.
 # once the tile's views exist, its sign-off run goes beside the top's layout
 # (the top reads only the tile's views and stream), which saves the tile's
-# sign-off time from the whole run; the tile's run takes TILE_JOBS threads
-# beside the top flow's eight. the top's run starts only after the tile's has
-# ended: its power check gives each tile copy the power of the tile's own run
-# and its levels check needs that run's verdict, and a top run started beside
-# the tile's (top-s8f) found no tile power and timed the drop without it.
-TILE_JOBS := 6
+# sign-off time from the whole run; the tile's run takes TILE_JOBS cores
+# beside the flow's twelve threads. the top's run starts only after the
+# tile's has ended: its power check gives each tile copy the power of the
+# tile's own run and its levels check needs that run's verdict, and a top run
+# started beside the tile's (top-s8f) found no tile power and timed the drop
+# without it. flat timing (one session of four threads at a time, about 12 GB)
+# and the own checks go beside the top's run (the scan simulation's time-out
+# allows three times its time alone).
+# make signoff RELEASE=1 applies the release bars in both sign-off runs.
+TILE_JOBS := 3
+SIGNOFF_FLAGS := --record $(if $(RELEASE),--release)
 signoff:
 	$(MAKE) -C flow tile-final tile-views
 	$(MAKE) -j 2 signoff-tile top-layout
-	$(MAKE) signoff-top
-	$(MAKE) flat-timing
-	$(MAKE) own-checks
+	$(MAKE) -j 3 signoff-top flat-timing-serial own-checks
+
+flat-timing-serial:
+	$(MAKE) -j1 flat-timing
 
 signoff-tile:
-	signoff run signoff/tcl_tile.toml -j $(TILE_JOBS) --record --out build/signoff/tcl_tile
+	signoff run signoff/tcl_tile.toml -j $(TILE_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/tcl_tile
 
 top-layout:
 	$(MAKE) -C flow top-gds top-final
@@ -49,7 +57,7 @@ top-layout:
 # needs the tile's sign-off run in build/signoff/tcl_tile (make signoff-tile)
 signoff-top: top-layout
 	test -s build/signoff/tcl_tile/report.json || { echo "signoff-top: run make signoff-tile first"; exit 1; }
-	signoff run signoff/tcl_top.toml -j $(JOBS) --record --out build/signoff/tcl_top
+	signoff run signoff/tcl_top.toml -j $(TOP_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/tcl_top
 
 # hand-off views of both levels: stream, gate netlist, abstract, Liberty and
 # SPEF per corner, SDC per mode

@@ -13,17 +13,19 @@ tile, but the placer does not yet hold them there (``runs/top_r5.rst``).
 The tile's figures below come from run tile-r4, the tile after the ECO round
 of tile-e2, and from its sign-off runs tile-s5 and tile-s6
 (``runs/tile_route_r4.rst``). The top's figures come from run top-r8 after
-its ECO round top-e8e and from its sign-off run top-s8g
-(``runs/top_r8_eco.rst``), unless an earlier run is named. Top-r1, named
+its ECO round top-e9b, made against the tile's derated views, and from its
+sign-off run top-s9 (``runs/top_e9.rst``), unless an earlier run is named;
+top-e8e and top-s8g are the round and sign-off run before it
+(``runs/top_r8_eco.rst``). Top-r1, named
 below for comparison, held the earlier tile of run tile-r2 (105.624 um by
 157.410 um) on a die of 944.136 um by 213.570 um, and had neither the load
 nor the result stages.
 
 Both levels are signed off: tile-s5 and tile-s6 end in SIGNOFF PASS with 27
-checks passed, and top-s8g in SIGNOFF PASS with 29. Flat timing of both
-levels still misses hold at FF on the load bus into the tiles, because the
-tile's FF Liberty view reads those inputs' hold constraint about 12 ps short
-(Views, below); open items are listed in ``signoff/pending``.
+checks passed, and top-s9 in SIGNOFF PASS with 29. Flat timing of both
+levels meets setup and hold in every mode and corner (hold +3.2 ps at FF,
+``runs/flat_timing.rst``), now that the tile's views carry the derates in
+their check arcs (Views, below).
 
 Pins
 ----
@@ -32,7 +34,7 @@ Every signal pin is a 0.5 um stub at the die edge, at the minimum width of its
 layer, on a routing track with a free track on either side. No pin lies on the
 north edge.
 
-.. list-table:: ``tcl_top`` pins, run top-e8e (final database, read by query)
+.. list-table:: ``tcl_top`` pins, run top-e9b (final database, read by query; the pins are those of top-r8)
    :header-rows: 1
 
    * - edge
@@ -209,10 +211,10 @@ top's registers is 699 ps after the port for ``core_clk`` and 486 ps for
 ``rx_clk`` at SS, and the ``core_clk`` skew is 143 ps. At the clock tree of
 run top-c6, on the floorplan of tile-r3, the means are 557.7 ps and 390.8 ps,
 and the ``core_clk`` registers spread over 171 ps (``runs/top_r4.rst``). In
-sign-off run top-s8g on top-e8e the mean arrival is 570.8 ps (``core_clk``)
-and 371.5 ps (``rx_clk``) at SS, the ``core_clk`` skew is 83.1 ps, and the
-port registers lie within 22.5 ps (``core_clk``, 100 registers) and 32.6 ps
-(``rx_clk``, 4,224) of the mean.
+sign-off run top-s9 on top-e9b the mean arrival is 570.9 ps (``core_clk``)
+and 371.7 ps (``rx_clk``) at SS, and the port registers lie within 22.0 ps
+(``core_clk``, 100 registers) and 32.9 ps (``rx_clk``, 4,224) of the mean
+(top-s8g on top-e8e: 570.8 ps, 371.5 ps, 22.5 ps and 32.6 ps).
 
 In sign-off run tile-s5 the mean arrival at the tile's registers is 254.9 ps
 after the clock pin at SS, 199.0 ps at TT and 167.8 ps at FF. Each of the
@@ -263,8 +265,9 @@ neighbour's register and its route (A), the channel (C, 10 ps) and this
 tile's logic up to its first register (B) add up to 970 ps. The top must keep
 the clock pins of neighbouring tiles within 10 ps of each other for the hold
 minimums below. They were 0.6 ps apart (2.6 ps over all eight) at the clock
-tree of top-c6, up to 36 ps apart in the routed top of top-r1, and within
-8.7 ps in the routed top of top-e8e (flat timing, ``runs/flat_timing.rst``).
+tree of top-c6, up to 36 ps apart in the routed top of top-r1, within
+8.7 ps in the routed top of top-e8e, and within 9.2 ps in that of top-e9b
+(flat timing, ``runs/flat_timing.rst``).
 
 .. list-table:: ``tcl_tile`` budgets outside the block, functional mode
    :header-rows: 1
@@ -327,7 +330,7 @@ The chains shift with ``scan_en`` at 1 at 100 MHz, on the clock of their
 domain. An SDFH scan flop has a QN output only, so a chain may return its
 pattern inverted. The lengths below were read by ``scripts/check_scan.py``,
 which shifted a pattern through every chain (``runs/own_checks.rst``), from
-the final databases of tile-r4 and of top-e8e, with the tile of tile-r4.
+the final databases of tile-r4 and of top-e9b, with the tile of tile-r4.
 Tile chain 0 returns its pattern as it went in and chain 1 returns it
 inverted; at the top chains 1, 3, 5, 7, 9, 11, 13 and 16 to 19 return it
 inverted and the others as it went in.
@@ -363,7 +366,7 @@ Supply
 The supply is 0.7 V at TT. It enters from bumps on a 50 um pitch with VDD and VSS
 alternating and 16 um pads, every bump whose pad fits on the die, centred on
 it (18 by 4 in top-r1, 20 by 5 on the outline of tile-r3 and tile-r4, 750
-feed points a net in top-e8e).
+feed points a net in top-e8e and top-e9b).
 In top-r1, M9 straps 1.6 um wide stood in VDD and VSS pairs on a 25 um
 pitch, one pair under each bump column. From the flow of the grid's redesign
 (``runs/top_ir.rst``) on, M8 and M9 carry 2 um straps on a 6.25 um pair pitch,
@@ -399,8 +402,8 @@ Each SRAM counts 4 mW.
      - 1.9%
      - 1.155%
      - 1.091%
-     - 265.6 mW, tiles at 21.01 mW each
-     - top-e8e (power and drop run after tile-s6)
+     - 266.0 mW, tiles at 21.01 mW each
+     - top-e9b (top-s9)
 
 Both levels meet their shares; the drops add to at most 1.52% against 2.4%
 (``doc/power_grid.rst``). Top-r1, on the first grid, read 9.85% and 14.69%.
@@ -466,9 +469,10 @@ Views
 ``make views`` writes the views of both levels into ``build/views/`` from
 their final databases. The tile's present views were written from the final
 database of run tile-r4 (after the ECO round of tile-e2), which is signed off
-in tile-s5, and the top's from that of run top-r8 after its ECO round top-e8e
-(commit 05173c3), which is signed off in top-s8g. The top's views hold the
-tile of tile-r4.
+in tile-s5, and the top's from that of run top-r8 after its ECO round top-e9b
+(flow of commit dd08764), which is signed off in top-s9. The top's views hold
+the tile of tile-r4. Both levels' Liberty views were written with the views
+stage of this commit (derated check arcs).
 
 .. list-table::
    :header-rows: 1
@@ -479,27 +483,27 @@ tile of tile-r4.
      - what it leaves out
    * - stream
      - ``tcl_tile.gds``, ``tcl_top.gds``
-     - the gds stage from the final DEF (tile-r4, top-e8e)
+     - the gds stage from the final DEF (tile-r4, top-e9b)
      - the two SRAM masters, which have no layout in the platform and stay
        empty cells in the top's GDS
    * - abstract
      - ``tcl_tile.lef``, ``tcl_top.lef``
-     - the views stage from the final database (tile-r4, top-e8e)
+     - the views stage from the final database (tile-r4, top-e9b)
      - everything inside the outline, since each used layer is blocked
        across the block
    * - timing
      - ``tcl_tile_SS.lib``, ``_TT``, ``_FF``, and the same for ``tcl_top``
-     - the views stage, one corner a session (tile-r4, top-e8e)
+     - the views stage, one corner a session (tile-r4, top-e9b)
      - paths between registers inside the block, and power. The top's rest
        on the tile's Liberty and on the SRAMs' typical-only models, so they
        are estimates
    * - gate netlist
      - ``tcl_tile.v``, ``tcl_top.v``
-     - the final stage (tile-r4, top-e8e)
+     - the final stage (tile-r4, top-e9b)
      - at the top, the tiles' and SRAMs' contents, fill and taps
    * - parasitics
      - ``tcl_tile_SS.spef``, ``_TT``, ``_FF``, and the same for ``tcl_top``
-     - the views stage, one corner a session (tile-r4, top-e8e)
+     - the views stage, one corner a session (tile-r4, top-e9b)
      - at the top, the wires inside the tiles
    * - constraints
      - ``tcl_tile_func.sdc``, ``tcl_tile_shift.sdc``, and the same for
@@ -533,32 +537,37 @@ registers.
      - tile-r4
    * - ``tcl_top``
      - ``core_clk``
-     - 507.6 to 541.1
-     - 608.8 to 651.1
-     - top-e8e
+     - 506.1 to 539.6
+     - 608.1 to 651.5
+     - top-e9b
    * - ``tcl_top``
      - ``rx_clk``
-     - 318.8 to 337.6
-     - 389.8 to 414.1
-     - top-e8e
+     - 318.7 to 337.5
+     - 391.5 to 416.0
+     - top-e9b
 
 The top's Liberty holds only the paths from and to its ports. The SRAMs
 have typical timing only, and the top's SDC derates them by 10% at every
 corner. The area in each Liberty file is the cells' area (9,725 um2 for the
-tile of tile-r4, 89,283 um2 for the top of top-e8e), not the outline's.
+tile of tile-r4, 89,391 um2 for the top of top-e9b), not the outline's.
 
-The tile's Liberty views under-read the hold constraint of its south inputs
-by about 12 ps at FF. On ``load_data0[8]`` the FF view gives 123.5 ps (fall),
-while a session of the tile alone at FF, with the same SPEF and SDC, times
-the same path to ``g_slice[0].u_slice.load_eta[0]_reg`` as 135.4 ps after
-the clock pin (187.3 ps of tree and 6.0 ps of library hold, less 57.9 ps of
-data path). Writing the model with plain input delays gave the same 123.5 ps,
-so the input delays' reference register is not the cause; the cause was not
-found. A top timed with these views (as sign-off does) reads the load stages
-into the tiles about 12 ps better than flat timing of both levels, which is
-why flat timing misses where the top's sign-off passes
-(``runs/flat_timing.rst``). A user of the tile's Liberty views should time
-hold at the tile's inputs with that margin, or flat.
+``write_timing_model`` leaves out the SDC's derates (5% on cell and net
+delays, early and late), so the model's setup and hold constraints are those
+of nominal delays. The views stage therefore measures each input's setup and
+hold constraint again in the same session, with and without the derates,
+checks that the nominal figures equal the model's arcs (within 0.5 ps; they
+agree to 0.001 ps), and writes the derated figures into the view
+(``flow/view_derate.tcl``, ``flow/view_derate.py``, ``runs/view_derate.rst``).
+On the tile this adds 11.0 ps to the hold constraints at FF on average and
+17.3 ps at SS; on ``load_data0[8]`` the FF hold constraint becomes 135.4 ps,
+the tile's own timing of that path, where the nominal view gave 123.5 ps and
+a top timed with it read the load stages into the tiles about 12 ps better
+than flat timing. The clock-to-output arcs stay nominal: they are cell delays,
+and a user's derates apply to them as to any cell. In the top's views the
+setup arcs of the two resets (bounded by ``set_max_delay``) and those of
+``scan_en`` into ``rx_clk`` stay as the model wrote them, since the
+measurement reads them differently (``flow/settings/tcl_top.tcl``); each is
+listed in the views stage's report.
 
 The platform has one extraction rule file, so the three SPEF files of a level
 hold the same parasitics and differ only in their date. The via resistances

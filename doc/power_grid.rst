@@ -196,15 +196,15 @@ Each tile draws the power of its own sign-off run (18.67 mW), and each SRAM
 4 mW on top of its Liberty power, which overstates the SRAMs' share.
 
 The drop was measured by the sign-off command on the final database of
-top-e8e (run top-r8 after its ECO round, grid of commit 05173c3), at the top's
-workload power of 265.6 mW (TT, counted over the full-occupancy window from
-393 to 2632 ns), in which each tile copy draws the 21.01 mW of its own
-sign-off run and each SRAM 4 mW on top of its Liberty power. The figures are
-those of the whole sign-off run top-s8g (SIGNOFF PASS) and of a power and
-drop run (``--only power,ir``) before it, which read the same; the maps come
-from the latter. Both started after the tile's run tile-s6 had ended; the
-whole run top-s8f, started beside tile-s6, found no tile power (97.5 mW in
-all) and read 1.127% and 1.056%.
+top-e9b (run top-r8 after its second ECO round, grid of commit 05173c3,
+unchanged since), at the top's workload power of 266.0 mW (TT, counted over
+the full-occupancy window from 393 to 2632 ns), in which each tile copy draws
+the 21.01 mW of its own sign-off run and each SRAM 4 mW on top of its
+Liberty power. The figures and the maps are those of the whole sign-off run
+top-s9 (SIGNOFF PASS). The round before, top-e8e, read the same drop at
+265.6 mW in its sign-off run top-s8g and in a power and drop run
+(``--only power,ir``); the whole run top-s8f, started beside the tile's run
+tile-s6, found no tile power (97.5 mW in all) and read 1.127% and 1.056%.
 
 .. list-table::
    :header-rows: 1
@@ -214,7 +214,7 @@ all) and read 1.127% and 1.056%.
      - at 1.25 times
      - budget at 1.25 times
    * - VDD
-     - 1.155% (8.08 mV)
+     - 1.155% (8.09 mV)
      - 1.44%
      - 2.375%
    * - VSS

@@ -1,4 +1,7 @@
-set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+# every stage runs at a fixed thread count, so that a run repeats exactly.
+# twelve since top-e9b (the top's ECO round); the databases before it were
+# made at eight (detailed routing of top-r8 at six)
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 12}]
 set_thread_count $threads
 
 source flow/platform.tcl

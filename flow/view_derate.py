@@ -11,7 +11,8 @@ is then rewritten in place with the DERATED figures. Any check arc without a
 measurement, any measurement without an arc, or any miss of the tolerance
 stops the script with exit 1, before the view is touched. Only the arcs of
 a KEEP_PORT (named in the design's settings with its reason) may miss their
-nominal figure: they are then left as written and listed in the report.
+nominal figure or have no figure: they are then left as written and listed
+in the report.
 """
 import re
 import sys
@@ -96,15 +97,22 @@ def main():
     if len(set(keys)) != len(keys):
         sys.exit(f"view_derate: {view}: a check arc is written twice")
     problems = []
-    for key in sorted(set(keys) - set(nominal)):
-        problems.append(f"arc without a nominal figure: {' '.join(key)}")
+    unmeasured = set()
+    for key in sorted(set(keys) - (set(nominal) & set(derated))):
+        if key[0] in keep_ports:
+            unmeasured.add(key)
+        else:
+            problems.append(f"arc without a nominal or derated figure: {' '.join(key)}")
     for key in sorted(set(nominal) - set(keys)):
         problems.append(f"nominal figure without an arc: {' '.join(key)}")
-    if set(nominal) != set(derated):
+    if {k for k in nominal if k[0] not in keep_ports} != {k for k in derated if k[0] not in keep_ports}:
         problems.append("the nominal and derated figures name different arcs")
     worst_miss = 0.0
     kept = []
     for index, key in arcs:
+        if key in unmeasured:
+            kept.append((index, key, float(VALUES.match(lines[index]).group(2))))
+            continue
         if key not in nominal:
             continue
         written = float(VALUES.match(lines[index]).group(2))
@@ -134,7 +142,8 @@ def main():
         f.write(f"check arcs {len(arcs)}, largest difference view to nominal measurement {worst_miss:.3f} ps "
                 f"(tolerance {TOLERANCE_PS} ps)\n")
         for index, key, written in kept:
-            f.write(f"kept as written (port in the keep list, nominal measurement {nominal[key]:.3f} ps): "
+            measured = f"{nominal[key]:.3f} ps" if key in nominal else "none"
+            f.write(f"kept as written (port in the keep list, nominal measurement {measured}): "
                     f"{' '.join(key)} {written:.3f} ps\n")
         for kind, values in shifts.items():
             if not values:

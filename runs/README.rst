@@ -763,6 +763,61 @@ Commits name the tree that the run used.
      - ---
      - ---
      - :doc:`own_checks`
+   * - tile-v4
+     - tile
+     - views of tile-r4 written again with derated check arcs (``flow/view_derate.tcl``): nominal figures equal the model's on all 3,080 arcs; hold at FF +11.0 ps on average (``load_data0[8]`` 123.5 to 135.4 ps)
+     - ---
+     - ---
+     - ---
+     - ---
+     - ---
+     - ---
+     - ---
+     - :doc:`view_derate`
+   * - top-e9
+     - top
+     - ``make -C flow top-eco`` on top-r8 with the derated tile views, four hold passes, twelve threads: 3,308 buffers left 238 endpoints at -2.2 ps (estimated); stopped by hand before the reroute
+     - +5.1 (estimated)
+     - 0
+     - -2.2 (estimated)
+     - ---
+     - ---
+     - ---
+     - ---
+     - :doc:`top_e9`
+   * - top-e9b
+     - top
+     - ``make -C flow top-eco`` at dd08764 on top-r8, twelve threads: six hold passes (3,409 delay buffers from -38.5 ps), 12 resized, one slew split, whole top routed again (0 violations at the 10th iteration), three swaps after it, no edit in the slew and hold round
+     - +3.6
+     - 0
+     - +3.2 (FF)
+     - 0
+     - 0
+     - ---
+     - ---
+     - :doc:`top_e9`
+   * - top-s9
+     - top
+     - whole sign-off run on top-e9b (recorded) after tile-s6: SIGNOFF PASS, 29 checks; power 266.0 mW, drop 1.155% VDD, 1.091% VSS; slew worst 317.4 ps
+     - +3.6
+     - 0
+     - +3.2
+     - 0
+     - 0
+     - ---
+     - ---
+     - :doc:`top_e9`
+   * - flat-e9b
+     - both
+     - ``make flat-timing`` on top-e9b with tile-r4: setup and hold met in every mode and corner (hold +3.2 ps at FF); neighbours' clock pins within 9.2 ps
+     - +3.6
+     - 0
+     - +3.2
+     - ---
+     - ---
+     - ---
+     - ---
+     - :doc:`flat_timing`
    * - top-s7
      - top
      - part of a sign-off run on routed top-r7's swapped database (not recorded): routing, drop and nine more checks pass

@@ -485,3 +485,56 @@ the top's repair session, or views whose hold constraints are checked against
 the tile's own timing before the top uses them. Either reruns the top's ECO
 stage (about 90 minutes) or the top from synthesis, and neither has been
 run.
+
+Top-e9b with tile-r4, derated views
+-----------------------------------
+
+The tile's views now carry the SDC's derates in their setup and hold
+constraints (``runs/view_derate.rst``), and the top's ECO round was made
+again against them (top-e9b, ``runs/top_e9.rst``; sign-off run top-s9,
+SIGNOFF PASS). ``make flat-timing`` ran on the final databases of top-e9b and
+tile-r4 with the same script, one session at a time beside top-s9, four
+threads each. Every session passes: 3,408 unannotated drivers, all outputs
+with no net, and no partially annotated one; no ``FAIL`` line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup WNS (ps)
+     - hold WNS (ps)
+     - hold endpoints
+   * - func, SS
+     - +3.6
+     - +11.6
+     - 0
+   * - func, TT
+     - +149.6
+     - +12.9
+     - 0
+   * - func, FF
+     - +208.4
+     - +3.2
+     - 0
+   * - shift, SS
+     - +338.3
+     - +11.6
+     - 0
+   * - shift, TT
+     - +490.2
+     - +16.0
+     - 0
+   * - shift, FF
+     - +574.3
+     - +4.6
+     - 0
+
+The worst hold at FF is +3.2 ps, the figure of the top's sign-off run
+(``config_word_data[36]_reg`` to ``u_config.committed[280]_reg``, inside the
+top); the load-bus paths into the tiles, -5.9 ps on top-e8e, no longer
+miss. Between neighbours every pair holds setup (120.8 ps or more at SS) and
+hold (8.8 ps or more at FF, tiles 3 and 4), and the clock pins of
+neighbouring tiles lie within 9.2 ps of each other (10 ps allowed). The port
+registers lie within 23.9 ps of the clock's mean at SS and 42.5 ps at FF (the
+top's 100 ``core_clk`` port registers; 50 ps allowed), and the ``rx_clk``
+port registers within 32.9 ps (128 ps allowed).

@@ -14,7 +14,10 @@ parser.add_argument("--tile-database", default="build/tcl_tile/final.odb")
 parser.add_argument("--netlist", help="simulate this netlist of the level instead of the one written from the database")
 parser.add_argument("--keep-names", action="store_true", help="keep nets that are named like ports they are not on")
 parser.add_argument("--out")
-parser.add_argument("--timeout", type=int, default=600)
+# seconds for the simulation: the top's took 617 s alone and ran past 600 s
+# once beside other runs (runs/own_checks.rst); make signoff now runs the own
+# checks beside the top's sign-off run, so the bound is three times that
+parser.add_argument("--timeout", type=int, default=1800)
 arguments = parser.parse_args()
 database = arguments.database or f"build/{arguments.design}/final.odb"
 out_dir = os.path.join(ROOT, arguments.out or f"build/own_checks/scan/{arguments.design}")

@@ -763,6 +763,17 @@ Commits name the tree that the run used.
      - ---
      - ---
      - :doc:`own_checks`
+   * - tile-rel
+     - tile
+     - ``signoff run signoff/tcl_tile.toml --release -j 6`` on tile-r4 at a0f9360 (not recorded): SIGNOFF PASS, 28 checks passed, the release bars applied
+     - +16.3
+     - 0
+     - +2.0
+     - 0
+     - 0
+     - ---
+     - ---
+     - :doc:`tile_route_r4`
    * - tile-v4
      - tile
      - views of tile-r4 written again with derated check arcs (``flow/view_derate.tcl``): nominal figures equal the model's on all 3,080 arcs; hold at FF +11.0 ps on average (``load_data0[8]`` 123.5 to 135.4 ps)
@@ -818,6 +829,17 @@ Commits name the tree that the run used.
      - ---
      - ---
      - :doc:`flat_timing`
+   * - own-e9b
+     - both
+     - ``make own-checks`` on top-e9b and tile-r4: all pass but the top's scan simulation, past its 600 s time-out; with the time-out at 1,800 s it passed in 13 min 59 s
+     - ---
+     - ---
+     - ---
+     - ---
+     - ---
+     - ---
+     - ---
+     - :doc:`own_checks`
    * - top-s7
      - top
      - part of a sign-off run on routed top-r7's swapped database (not recorded): routing, drop and nine more checks pass

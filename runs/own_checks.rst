@@ -368,6 +368,38 @@ minutes on top-e8e, whose chains are longer by the load and result stages
 its 600 s time-out is too close for a loaded machine, which is listed as
 open. The time-out was not changed.
 
+Results on top-e9b
+------------------
+
+``make own-checks`` ran on the final databases of top-e9b (the top's second
+ECO round, ``runs/top_e9.rst``) and tile-r4, alone on the machine, with the
+scripts of commit dd08764. Every check passed except the top's scan
+simulation, which ran past its 600 s time-out (``check_scan: FAIL tcl_top:
+vvp ran past 600 s``): the netlist holds 3,409 delay buffers of the ECO
+round, against 1,875 in top-e8e. The time-out was then raised to 1,800 s
+(``scripts/check_scan.py``, commit e221382), since ``make signoff`` now runs
+the own checks beside the top's sign-off run, and ``make check-scan-top``
+passed beside a CI run and a tile flow run in 13 min 59 s (10.7 GB).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan, tile
+     - pass: 2 chains, 3,558 and 3,559 flops
+   * - scan, top
+     - pass at the 1,800 s time-out: 24 chains, 69,389 flops with the tiles'
+       (16 core chains of 4,068 to 4,070, 8 receive chains of 536 or 537)
+   * - reset, tile and top
+     - pass, in the netlist and the RTL
+   * - threshold flavours
+     - pass: SLVT 0.7% of 73,771 logic cells in the tile, 0.5% of 58,046 in
+       the top (35% allowed)
+   * - floorplan, tile
+     - pass: 52.1% after placement, 55.2% in the final database, aspect
+       1.499
+
 Not checked
 -----------
 

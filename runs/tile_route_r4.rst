@@ -99,3 +99,13 @@ SIGNOFF PASS::
 
 The tile's views (``make -C flow tile-views``, one corner a session) and its
 stream come from this database, and the top of run top-r5 reads them.
+
+Release bars
+------------
+
+``signoff run signoff/tcl_tile.toml --release -j 6`` on the same database
+(commit a0f9360, output outside ``build/signoff``, not recorded) ended in
+SIGNOFF PASS with 28 checks passed (not applicable: frozen, macros, antenna,
+rebuilt, levels, faults), at setup +16.3 ps and hold +2.0 ps. The release
+bars did not fail the tile's mutants, whose extra bench does not count at a
+release (``runs/mutants.rst``).

@@ -37,9 +37,8 @@ layout:
 # without it. flat timing (one session of four threads at a time, about 12 GB)
 # and the own checks go beside the top's run (the scan simulation's time-out
 # allows three times its time alone).
-# make signoff RELEASE=1 applies the release bars in both sign-off runs.
 TILE_JOBS := 3
-SIGNOFF_FLAGS := --record $(if $(RELEASE),--release)
+SIGNOFF_FLAGS := --record
 signoff:
 	$(MAKE) -C flow tile-final tile-views
 	$(MAKE) -j 2 signoff-tile top-layout
@@ -47,6 +46,22 @@ signoff:
 
 flat-timing-serial:
 	$(MAKE) -j1 flat-timing
+
+# the release bars, on the databases of a finished make signoff whose
+# figures stand in runs/signoff.csv: the sign-off command compares a release
+# run's figures with the record and refuses --record beside --release
+# ("CI and releases compare figures with the record; write it in a run of
+# your own"), so these runs come after make signoff and write to
+# build/release/. both levels side by side.
+.PHONY: release release-tile release-top
+release:
+	$(MAKE) -j 2 release-tile release-top
+
+release-tile:
+	signoff run signoff/tcl_tile.toml --release -j 4 --out build/release/tcl_tile
+
+release-top:
+	signoff run signoff/tcl_top.toml --release -j 10 --out build/release/tcl_top
 
 signoff-tile:
 	signoff run signoff/tcl_tile.toml -j $(TILE_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/tcl_tile

@@ -95,3 +95,15 @@ Stage times at twelve threads: eco_extract 46 s, eco_vt 80 s, eco_setup
 3,466 s, the second extraction and swaps 156 s, the slew and hold round
 120 s, eco_check 121 s, fill 39 s, gds 39 s, final_report 154 s, the flow's
 drop analysis 735 s, views 127 to 141 s a corner.
+
+Release runs
+------------
+
+``signoff run signoff/tcl_tile.toml -j 3 --record --release`` (to check the
+release pass that ``make signoff`` was to run) stopped at once with
+``SIGNOFF ERROR: CI and releases compare figures with the record; write it
+in a run of your own`` (exit 2). A release run compares its figures with
+``runs/signoff.csv`` and may not write them, so ``make release`` now runs
+the release bars on both levels after a recorded ``make signoff``, and the
+release needs the recorded pass first and the release runs (about 1.65
+hours) after it.

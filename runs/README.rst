@@ -840,6 +840,17 @@ Commits name the tree that the run used.
      - ---
      - ---
      - :doc:`own_checks`
+   * - rel-trial
+     - both
+     - tile flow from a clean clone at twelve threads (repeats tile-r4 exactly up to its ECO plan; stopped in the ECO's routing) and ``--release`` on top-e9b (15 checks passed, stopped before timing, DRC and drop ended); neither recorded
+     - ---
+     - ---
+     - ---
+     - ---
+     - ---
+     - ---
+     - ---
+     - :doc:`release_prep`
    * - top-s7
      - top
      - part of a sign-off run on routed top-r7's swapped database (not recorded): routing, drop and nine more checks pass

@@ -564,10 +564,9 @@ the tile's own timing of that path, where the nominal view gave 123.5 ps and
 a top timed with it read the load stages into the tiles about 12 ps better
 than flat timing. The clock-to-output arcs stay nominal: they are cell delays,
 and a user's derates apply to them as to any cell. In the top's views the
-setup arcs of the two resets (bounded by ``set_max_delay``) and those of
-``scan_en`` into ``rx_clk`` stay as the model wrote them, since the
-measurement reads them differently (``flow/settings/tcl_top.tcl``); each is
-listed in the views stage's report.
+setup arcs of the two resets (bounded by ``set_max_delay``) stay as the model
+wrote them, since the measurement reads them differently
+(``flow/settings/tcl_top.tcl``); each is listed in the views stage's report.
 
 The platform has one extraction rule file, so the three SPEF files of a level
 hold the same parasitics and differ only in their date. The via resistances

@@ -368,6 +368,16 @@ Packets dropped this way are not counted in ``lost_sectors``. Otherwise the
 sector is decided when all eight lanes are done, so a sector whose packets
 arrive together but disagree is lost and counted as usual.
 
+The alignment takes the sector numbers of the first headers after a release
+as they come, and it relies on the sender's timing rules above (packets of
+one sector within a few ``rx_clk`` cycles of each other, sectors at least
+64 ns apart) to pair each lane's first packet with the others'. A header
+whose sector number is wrong, or a lane whose first packet arrives a whole
+sector apart from the others' in a way those rules exclude, can make the
+lanes drop the right packets as older, or align them on the wrong packet,
+until a sector is accepted. No bench run sends a wrong sector number after a
+release; this is a known weakness, not a tested behaviour.
+
 Requests that meet
 ------------------
 

@@ -69,6 +69,23 @@ proc view_check_constraints {lib file} {
         dict set searched $port 1
       }
     }
+    # a port with check arcs to more than one clock port feeds registers of
+    # several clocks: its port slack is the worst over every capturing clock
+    # (the top's scan_en into rx_clk read the rx_clk-to-core_clk paths into
+    # the tiles, bounded by a set_max_delay, 2,213 ps from the model's arc),
+    # so its paths are searched one by one too
+    foreach port $inputs {
+      set name [get_full_name $port]
+      set clock_ports 0
+      dict for {other names} $related {
+        if {[lsearch -exact $names $name] >= 0} {
+          incr clock_ports
+        }
+      }
+      if {$clock_ports > 1} {
+        dict set searched $port 1
+      }
+    }
     # the slack of an input port is the worst of the paths from it, from
     # one timing update: a search from each port (find_timing_paths) gave
     # the same figures on tile-r4 in 11 minutes at FF

@@ -115,6 +115,31 @@ time and the view unchanged:
    * - the top's views before the keep list
      - 10 problems on the reset and ``scan_en`` arcs above
 
+The ``scan_en`` arcs into ``rx_clk``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A probe on top-e9b at FF (final netlist, the views' SPEF, the same SDC
+steps) found the cause. With ``scan_en``'s input delay moved to ``rx_clk``,
+the port's slack is the worst over every clock that captures its paths: the
+``rx_clk``-to-``core_clk`` paths into the tiles' ``scan_en`` pins, bounded by
+the SDC's ``set_max_delay 1000 -ignore_clock_latency``, read -1,594.7 ps,
+which gave the measured 4,154.7 ps (2,560 ps period less that slack). The
+worst path that ``rx_clk`` captures (a receive FIFO entry's scan enable) has
++618.8 ps, which is 1,941.2 ps, the model's arc (1,941.176 ps). The
+measurement now searches, path by path and counting only the clock's own
+captures, every port whose arcs name more than one clock port. On top-e9b
+with the flow of this change (scratch output, not the build), ``scan_en``
+equals the model on every arc at each corner (largest miss on all arcs
+0.001 ps at FF), its setup arcs into ``rx_clk`` take their derates (up to
++124.3 ps, its long paths into the FIFO entries and clock gates), and it
+left the keep list. The resets stay in it: their setup arcs still read
+about 1,780 ps from the model's to ``rx_clk`` and find no path that
+``core_clk`` captures, since ``set_max_delay -ignore_clock_latency`` bounds
+them rather than a cycle. The tile's views of tile-r4, written again with
+the changed measurement, are the same files byte for byte at every corner
+(Liberty, check figures and abstract), since each tile input's arcs name one
+clock port.
+
 Not done: the clock-to-output arcs are left nominal, as the top derates them;
 a user who times the views without derates reads the tile's outputs about
 5% early at the late corner. The cause inside ``write_timing_model`` was not

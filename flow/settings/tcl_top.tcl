@@ -122,9 +122,9 @@ set bump_volts 0.7
 # wrote them, without derates, where the timer's own measurement of the arc
 # differs from the model's (view_derate.py lists each such arc in
 # reports/views_derate_CORNER.txt). the resets are bounded by the SDC's
-# set_max_delay -ignore_clock_latency, not by a cycle, and their setup arcs read
-# about 340 ps (core_clk) and 1,780 ps (rx_clk) apart on top-e8e at FF; the
-# arcs of scan_en into rx_clk read about 2,250 ps apart there, and why was not
-# found. scan_en is held at 0 in function mode, and the other arcs of these
-# ports are derated as measured
-set view_keep_ports {core_rst_n rx_rst_n scan_en}
+# set_max_delay -ignore_clock_latency, not by a cycle, and their setup arcs
+# read about 1,780 ps apart to rx_clk and have no measured path to core_clk
+# (top-e9b at FF); the other arcs of these ports are derated as measured.
+# scan_en left this list once the measurement took each capturing clock's
+# paths apart (view_derate.tcl): it then equals the model on every arc
+set view_keep_ports {core_rst_n rx_rst_n}

@@ -5,7 +5,8 @@
 #   split NET X Y PIN...  a net with a load pin over the slew limit: its far
 #                         loads move to a new buffer at their centre (um)
 #   delay PIN             an endpoint short of the hold margin at FF: a delay
-#                         buffer goes in front of its data pin
+#                         buffer goes in front of its data pin (a block's pin
+#                         takes a split with that pin alone, at the pin)
 #
 # the stage stops on a line of the checker's report that it cannot read, on a
 # violating pin that has no driver in the block, on a hold endpoint whose
@@ -121,14 +122,35 @@ foreach line [split $text \n] {
   if {![regexp {^(\S+) \(\S+\)\s+[-0-9.]+\s+[-0-9.]+\s+([-0-9.]+) \((VIOLATED|MET)\)$} $line -> name hold]} {
     error "eco: unparsed line: $line"
   }
-  set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+  # a register's pin is found with the brackets of its instance name escaped;
+  # a block's bus pin (a tile's input at the top) by the name as printed
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {$pin eq ""} {
+    set pin [get_pins -quiet $name]
+  }
+  if {[llength $pin] != 1} {
+    error "eco: no single pin named $name"
+  }
   set setup [get_property $pin slack_max]
   if {$setup < $hold_setup_reserve_ps} {
     error "eco: $name is short of hold but has only $setup ps of setup slack"
   }
   set iterm [sta::sta_to_db_pin $pin]
-  lappend plan [list delay "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-  puts $report "delay $name: hold $hold ps, setup [format %.1f $setup] ps"
+  set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    # a block's origin lies far from its pin, where eco_route.tcl would put
+    # a delay buffer; the pin takes the split edit instead, one buffer at the
+    # pin that drives that pin alone
+    set box [$iterm getBBox]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    lappend plan [list split [[$iterm getNet] getName] [format %.2f $x] [format %.2f $y] $pin_name]
+    puts $report "delay $name (a block's pin, a one-load split at [format %.2f $x] [format %.2f $y] um): hold $hold ps, setup [format %.1f $setup] ps"
+  } else {
+    lappend plan [list delay $pin_name]
+    puts $report "delay $name: hold $hold ps, setup [format %.1f $setup] ps"
+  }
 }
 close $report
 

@@ -851,6 +851,50 @@ Commits name the tree that the run used.
      - ---
      - ---
      - :doc:`release_prep`
+   * - tile-r5
+     - tile
+     - the tile's flow in the release pass rel-1 (``make signoff`` in a fresh clone, twelve threads): the same final summary, ECO plan and views, byte for byte, as tile-r4
+     - +16.3
+     - 0
+     - +2.0
+     - 0
+     - 0
+     - ---
+     - ---
+     - :doc:`release_pass`
+   * - tile-s7
+     - tile
+     - recorded sign-off run of rel-1 on tile-r5 (three jobs, beside the top's layout): SIGNOFF PASS, 26 checks passed (lock not applicable in the clone), the same figures as tile-s5
+     - +16.3
+     - 0
+     - +2.0
+     - 0
+     - 0
+     - ---
+     - ---
+     - :doc:`release_pass`
+   * - tile-x1
+     - tile
+     - release bars on tile-r5 after tile-s7 (``--release -j 3``): SIGNOFF PASS, 27 checks passed, 19 record items equal to ``runs/signoff.csv``
+     - +16.3
+     - 0
+     - +2.0
+     - 0
+     - 0
+     - ---
+     - ---
+     - :doc:`release_pass`
+   * - top-r9
+     - top
+     - the top's layout and first ECO round in rel-1 (twelve threads, tile-r5's views): route 0 markers, ECO repair 4,861 hold buffers and whole reroute, one swap; the ECO plan stopped on a tile input it could not look up (STA-2200); the pass's resumption was lost with the machine
+     - +3.9
+     - 0
+     - -0.8 (FF)
+     - 0
+     - 0
+     - ---
+     - ---
+     - :doc:`release_pass`
    * - top-s7
      - top
      - part of a sign-off run on routed top-r7's swapped database (not recorded): routing, drop and nine more checks pass

@@ -8,6 +8,11 @@ FLOW_COMMON := platform.tcl common.tcl settings.py stage.sh
 PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
 CELL_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef
 
+# a recipe that fails, a stage or the check after it in the same recipe,
+# removes its target, so that the next make runs the stage again instead of
+# taking a database that its check refused as done
+.DELETE_ON_ERROR:
+
 # a stage reruns only when the content of its inputs changes: each .hash file
 # is rewritten only when the digest of its inputs differs.
 define hash

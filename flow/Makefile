@@ -218,11 +218,12 @@ $(TOP)/reports/place_summary.txt: $(TOP)/report_place.hash
 top-check: $(TOP)/place.odb
 	cd $(ROOT) && $(python) scripts/check_floorplan.py tcl_top build/tcl_top/place.odb
 
-.PHONY: top-cts top-groute top-route top-eco-vt top-eco top-gds top-bumps top-final top-views
+.PHONY: top-cts top-groute top-route top-eco-vt top-eco-repair top-eco top-gds top-bumps top-final top-views
 top-cts: $(TOP)/cts.odb
 top-groute: $(TOP)/groute.odb
 top-route: $(TOP)/final.odb
 top-eco-vt: $(TOP)/eco_swaps.txt
+top-eco-repair: $(TOP_ECO)/route.odb
 top-eco: $(TOP_ECO)/eco.odb
 top-gds: $(TOP)/final.gds
 top-bumps: $(TOP)/bumps_VDD.loc
@@ -264,11 +265,17 @@ $(TOP)/eco_swaps.txt: $(TOP)/eco_vt.hash
 	$(call run,tcl_top,eco_extract,$(openroad) flow/eco_extract.tcl)
 	$(call run,tcl_top,eco_vt,$(openroad) flow/eco_vt.tcl)
 
-$(TOP)/eco.hash: FORCE $(TOP)/route.odb $(TOP)/eco_swaps.txt $(TILE_VIEWS) eco_apply.py eco_setup.tcl eco.tcl eco_route.tcl eco_retry.tcl top_eco_route.tcl eco_check.tcl extract.tcl $(FLOW_COMMON) $(TOP_SETTINGS) $(TOP_SDC)
+# two stages, each with its own digest, so that a change to the plan, its
+# route or its check (or a run stopped in them) starts again from the
+# repaired database and not from the repair session (about 60 to 80 minutes):
+# the repair stage ends with the swapped reroute in eco/route.odb, the plan
+# stage reads it and writes eco/eco.odb. the repair stage's digest names
+# eco_extract.tcl and eco_vt.tcl as well, which it runs in eco_1/.
+$(TOP)/eco_repair.hash: FORCE $(TOP)/route.odb $(TOP)/eco_swaps.txt $(TILE_VIEWS) eco_apply.py eco_setup.tcl eco_retry.tcl eco_extract.tcl eco_vt.tcl extract.tcl $(FLOW_COMMON) $(TOP_SETTINGS) $(TOP_SDC)
 	$(hash)
-$(TOP_ECO)/eco.odb: $(TOP)/eco.hash
+$(TOP_ECO)/route.odb: $(TOP)/eco_repair.hash
 	rm -rf $(TOP)/eco_0 $(TOP)/eco_1 $(TOP_ECO)
-	mkdir -p $(TOP)/eco_0 $(TOP_ECO)/reports
+	mkdir -p $(TOP)/eco_0 $(TOP_ECO)
 	$(call run,tcl_top,eco_apply,$(python) flow/eco_apply.py build/tcl_top/route.odb build/tcl_top/eco_swaps.txt build/tcl_top/eco_0/route.odb)
 	$(call run_in,tcl_top,build/tcl_top/eco_0,eco_setup,$(openroad) flow/eco_setup.tcl)
 	mkdir -p $(TOP)/eco_1/reports
@@ -276,6 +283,13 @@ $(TOP_ECO)/eco.odb: $(TOP)/eco.hash
 	$(call run_in,tcl_top,build/tcl_top/eco_1,eco_extract,$(openroad) flow/eco_extract.tcl)
 	$(call run_in,tcl_top,build/tcl_top/eco_1,eco_vt,$(openroad) flow/eco_vt.tcl)
 	$(call run_in,tcl_top,build/tcl_top/eco_1,eco_apply,$(python) flow/eco_apply.py build/tcl_top/eco_1/route.odb build/tcl_top/eco_1/eco_swaps.txt build/tcl_top/eco/route.odb)
+	@cat $(TOP)/reports/eco_vt.txt $(TOP)/eco_0/reports/eco_setup.txt $(TOP)/eco_1/reports/eco_vt.txt
+
+$(TOP)/eco.hash: FORCE $(TOP_ECO)/route.odb $(TILE_VIEWS) eco.tcl eco_route.tcl eco_retry.tcl top_eco_route.tcl eco_check.tcl extract.tcl $(FLOW_COMMON) $(TOP_SETTINGS) $(TOP_SDC)
+	$(hash)
+$(TOP_ECO)/eco.odb: $(TOP)/eco.hash
+	find $(TOP_ECO) -mindepth 1 -maxdepth 1 ! -name route.odb -exec rm -rf {} +
+	mkdir -p $(TOP_ECO)/reports
 	$(call run_in,tcl_top,build/tcl_top/eco,eco,$(openroad) flow/eco.tcl)
 	if [ -s $(TOP_ECO)/eco_plan.txt ]; then \
 	  $(call run_in,tcl_top,build/tcl_top/eco,eco_route,$(openroad) flow/top_eco_route.tcl); \
@@ -283,7 +297,7 @@ $(TOP_ECO)/eco.odb: $(TOP)/eco.hash
 	  cp $(TOP_ECO)/route.odb $(TOP_ECO)/eco.odb && cp $(TOP)/eco_0/reports/eco_drc.rpt $(TOP_ECO)/reports/eco_drc.rpt; \
 	fi
 	$(call run_in,tcl_top,build/tcl_top/eco,eco_check,$(openroad) flow/eco_check.tcl)
-	@cat $(TOP)/reports/eco_vt.txt $(TOP)/eco_0/reports/eco_setup.txt $(TOP)/eco_1/reports/eco_vt.txt $(TOP_ECO)/reports/eco.txt
+	@cat $(TOP_ECO)/reports/eco.txt
 
 $(TOP)/fill.hash: FORCE $(TOP_ECO)/eco.odb top_fill.tcl $(FLOW_COMMON) $(TOP_SETTINGS)
 	$(hash)

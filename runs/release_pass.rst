@@ -176,4 +176,55 @@ The next pass (rel-2)
 ---------------------
 
 ``make signoff`` in a fresh clone of c9850ce with an empty build folder, on
-the replacement machine, started at 18:33 UTC on 2026-12-25.
+the replacement machine, started at 18:33 UTC on 2026-12-25. This machine
+runs the same stages about a third slower than rel-1's (the tile's global
+route 688 s against 467 s, its detailed route 1,417 s against 1,046 s, at
+the same twelve threads), so the pass takes longer than the six hours
+estimated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - time (UTC, 2026-12-25)
+     - step
+   * - 18:33
+     - ``make signoff`` started on commit c9850ce (tile-r6)
+   * - 19:38
+     - tile flow and views done (65 minutes); the tile's sign-off run
+       (tile-s8) and the top's layout (top-r10) start side by side
+   * - 20:28
+     - tile-s8: SIGNOFF PASS, 26 checks (50 minutes)
+   * - 20:30
+     - top-r10's global route done; the make was stopped to move the clone
+       to efa6d7b, which splits the top's ECO round into two stages
+       (below). The interrupt (SIGINT) did not end the router, which had
+       just started, and the restarting script began a second ``make
+       signoff`` beside it two minutes later; both were ended with SIGTERM
+       at 20:40, before either wrote a database, and the route stage,
+       whose log both had written, was run again from the start
+   * - 20:40
+     - ``make signoff`` again in the same build folder on commit efa6d7b:
+       the tile's flow and the top to its global route were not run again,
+       their inputs unchanged; the tile's sign-off run, a make target
+       without a file, ran again beside the top's detailed route
+
+The tile (tile-r6, tile-s8) repeats tile-r5: the same final figures (setup
++16.3 ps, hold +2.0 ps, 21.01 mW, 69,287 cells after synthesis), and the
+sign-off run wrote ``runs/signoff.csv`` with no change, byte for byte. Stage
+times (seconds): synthesis 49, global placement 223, tree 201, global route
+688, detailed route 1,417, ECO plan 94, ECO route 760, ECO check 94, final
+110, views 78, 76 and 71. The top up to its global route repeats top-r9:
+after the tree -25.4 ps and 840 hold buffers, register arrival 567.9, 591.5
+and 646.5 ps; after global route -15.6 ps, 1,268 hold buffers, no overflow
+(tree 1,010 s, global route 1,204 s).
+
+Between the two makes, commit 149f494 made a failed recipe remove its
+target (``.DELETE_ON_ERROR`` in ``flow/Makefile``): before it, a database
+whose check failed in the same recipe (``eco_check.tcl`` after the ECO
+route) stayed in place, and the next make took it as done. Commit efa6d7b
+gave the top's ECO round two stages with a digest each, the repair session
+(to ``eco/route.odb``) and the plan with its reroute and check (to
+``eco/eco.odb``): a change to the plan, or a pass stopped in its reroute,
+now starts again from the repaired database. The single digest had also
+left out ``eco_extract.tcl`` and ``eco_vt.tcl``, which the round runs on its
+first reroute; the repair stage's digest names them.

@@ -285,19 +285,30 @@ $(TOP_ECO)/route.odb: $(TOP)/eco_repair.hash
 	$(call run_in,tcl_top,build/tcl_top/eco_1,eco_apply,$(python) flow/eco_apply.py build/tcl_top/eco_1/route.odb build/tcl_top/eco_1/eco_swaps.txt build/tcl_top/eco/route.odb)
 	@cat $(TOP)/reports/eco_vt.txt $(TOP)/eco_0/reports/eco_setup.txt $(TOP)/eco_1/reports/eco_vt.txt
 
-$(TOP)/eco.hash: FORCE $(TOP_ECO)/route.odb $(TILE_VIEWS) eco.tcl eco_route.tcl eco_retry.tcl top_eco_route.tcl eco_check.tcl extract.tcl $(FLOW_COMMON) $(TOP_SETTINGS) $(TOP_SDC)
+# the plan's reroute moves the setup slack as the repair session's did (on
+# rel-2 from +3.9 ps to -8.5 ps after five splits, the hold from -0.8 ps to
+# +1.9 ps), so the threshold swaps run again on it in eco_2/, as in eco_1/,
+# before the check. the reroute stays in eco/routed.odb, so that a check
+# that fails (and removes eco/eco.odb) leaves it to be read.
+$(TOP)/eco.hash: FORCE $(TOP_ECO)/route.odb $(TILE_VIEWS) eco.tcl eco_route.tcl eco_retry.tcl top_eco_route.tcl eco_extract.tcl eco_vt.tcl eco_apply.py eco_check.tcl extract.tcl $(FLOW_COMMON) $(TOP_SETTINGS) $(TOP_SDC)
 	$(hash)
 $(TOP_ECO)/eco.odb: $(TOP)/eco.hash
 	find $(TOP_ECO) -mindepth 1 -maxdepth 1 ! -name route.odb -exec rm -rf {} +
-	mkdir -p $(TOP_ECO)/reports
+	rm -rf $(TOP)/eco_2
+	mkdir -p $(TOP_ECO)/reports $(TOP)/eco_2/reports
 	$(call run_in,tcl_top,build/tcl_top/eco,eco,$(openroad) flow/eco.tcl)
 	if [ -s $(TOP_ECO)/eco_plan.txt ]; then \
 	  $(call run_in,tcl_top,build/tcl_top/eco,eco_route,$(openroad) flow/top_eco_route.tcl); \
 	else \
 	  cp $(TOP_ECO)/route.odb $(TOP_ECO)/eco.odb && cp $(TOP)/eco_0/reports/eco_drc.rpt $(TOP_ECO)/reports/eco_drc.rpt; \
 	fi
+	mv $(TOP_ECO)/eco.odb $(TOP_ECO)/routed.odb
+	cp $(TOP_ECO)/routed.odb $(TOP)/eco_2/route.odb
+	$(call run_in,tcl_top,build/tcl_top/eco_2,eco_extract,$(openroad) flow/eco_extract.tcl)
+	$(call run_in,tcl_top,build/tcl_top/eco_2,eco_vt,$(openroad) flow/eco_vt.tcl)
+	$(call run_in,tcl_top,build/tcl_top/eco_2,eco_apply,$(python) flow/eco_apply.py build/tcl_top/eco_2/route.odb build/tcl_top/eco_2/eco_swaps.txt build/tcl_top/eco/eco.odb)
 	$(call run_in,tcl_top,build/tcl_top/eco,eco_check,$(openroad) flow/eco_check.tcl)
-	@cat $(TOP_ECO)/reports/eco.txt
+	@cat $(TOP)/eco_2/reports/eco_vt.txt $(TOP_ECO)/reports/eco.txt
 
 $(TOP)/fill.hash: FORCE $(TOP_ECO)/eco.odb top_fill.tcl $(FLOW_COMMON) $(TOP_SETTINGS)
 	$(hash)

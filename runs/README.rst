@@ -895,6 +895,39 @@ Commits name the tree that the run used.
      - ---
      - ---
      - :doc:`release_pass`
+   * - tile-r6
+     - tile
+     - the tile's flow in rel-2 (a fresh clone of c9850ce on a replacement machine): the same final figures as tile-r5, 65 minutes
+     - +16.3
+     - 0
+     - +2.0
+     - 0
+     - 0
+     - ---
+     - ---
+     - :doc:`release_pass`
+   * - tile-s8
+     - tile
+     - recorded sign-off run of rel-2 on tile-r6, twice (the second after the make's restart on efa6d7b): SIGNOFF PASS, 26 checks, runs/signoff.csv unchanged
+     - +16.3
+     - 0
+     - +2.0
+     - 0
+     - 0
+     - ---
+     - ---
+     - :doc:`release_pass`
+   * - top-r10
+     - top
+     - the top's layout and ECO round in rel-2 (twelve threads, a slower machine): repeats top-r9 to the plan (route 0 markers, 4,861 hold buffers, +3.9 ps after one swap); the plan's five splits and a whole reroute (0 markers) left setup at -8.5 ps, hold +1.9 ps; eco_check stopped the pass
+     - -8.5
+     - ---
+     - +1.9 (FF)
+     - 0
+     - 0
+     - ---
+     - ---
+     - :doc:`release_pass`
    * - top-s7
      - top
      - part of a sign-off run on routed top-r7's swapped database (not recorded): routing, drop and nine more checks pass

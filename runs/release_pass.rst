@@ -207,6 +207,21 @@ estimated.
        the tile's flow and the top to its global route were not run again,
        their inputs unchanged; the tile's sign-off run, a make target
        without a file, ran again beside the top's detailed route
+   * - 21:29
+     - the tile's sign-off run again: SIGNOFF PASS, 26 checks, the same
+       figures
+   * - 21:35
+     - top-r10 routed (3,182 s, 0 markers); threshold swaps and the ECO
+       repair session start
+   * - 22:42
+     - repair session done (3,980 s)
+   * - 22:46
+     - the ECO plan (114 s) writes the five split edits; the reroute of the
+       whole top starts
+   * - 23:46
+     - reroute done (3,546 s, 0 markers at the router's 62nd iteration)
+   * - 23:47
+     - ``eco_check.tcl`` stops the pass: setup -8.5 ps (figures below)
 
 The tile (tile-r6, tile-s8) repeats tile-r5: the same final figures (setup
 +16.3 ps, hold +2.0 ps, 21.01 mW, 69,287 cells after synthesis), and the
@@ -228,3 +243,45 @@ gave the top's ECO round two stages with a digest each, the repair session
 now starts again from the repaired database. The single digest had also
 left out ``eco_extract.tcl`` and ``eco_vt.tcl``, which the round runs on its
 first reroute; the repair stage's digest names them.
+
+The top in rel-2 (top-r10) repeats top-r9 up to its ECO plan: detailed route
+with no marker (3,182 s against 2,424 s); threshold swaps -49.3 ps to +4.0 ps
+with 28 swaps (hold -43.6 ps); the repair session's six hold passes put the
+same 4,861 delay buffers (1,987, 1,474, 976, 336, 69 and 19) and its
+reroute ended with no marker at the router's 62nd iteration; after it the
+swaps read +2.4 ps setup and -0.8 ps hold and one swap gave +3.9 ps. The
+fixed plan then wrote the five split edits of the table above, with the
+same figures, and the whole top was routed again (65,577 nets, 3,546 s):
+the router's violations stayed between 4 and 14 from about its 40th
+iteration, all shorts on M6 at the tiles' south edge (y 56.0 um) between
+the repair session's delay-buffer nets into tile pins and the tile's
+abstract or VDD, and reached zero at its 62nd iteration, as the repair
+session's own reroute had. The check then read::
+
+   eco_check: after setup_wns_ps -8.5 hold_wns_ps 1.9 slew_violators 0 route_violations 0
+   Error: eco_check.tcl, 53 eco_check: negative max slack after the round
+
+The splits met hold (-0.8 ps to +1.9 ps), but routing every net again moved
+the setup slack by 12.4 ps. The repair session's own reroute had done the
+same on a smaller scale (+5.2 ps estimated to +2.4 ps), which is why the
+round runs the threshold swaps again in ``eco_1/``; the plan's reroute had
+no such step. The check's failure removed ``eco/eco.odb`` (commit 149f494),
+the only copy of the reroute, so its failing paths could not be read.
+
+Fix (c695043, not yet run): the plan stage keeps its reroute in
+``eco/routed.odb``, runs the threshold swaps on it in ``eco_2/``
+(``eco_extract.tcl``, ``eco_vt.tcl``, ``eco_apply.py``, as in ``eco_1/``) and
+checks the swapped database. Swaps leave every wire in place and are undone
+where they would take a cell below the hold floor at FF.
+
+Where rel-2 stands
+------------------
+
+The build folder of rel-2 holds the tile's final database and views, its
+sign-off run (SIGNOFF PASS), and the top's repaired database
+(``eco/route.odb``, the repair stage's result). ``make signoff`` in it on
+c695043 or later runs the plan stage again (about 70 minutes: plan, reroute,
+swaps, check), the tile's sign-off run beside it, the top's final stages,
+the top's sign-off run with flat timing and the own checks, if the folder
+survives; ``make release`` follows. Wall time so far: 18:33 to 23:47 (5 h
+14 min), the ten minutes lost at 20:30 included.

@@ -274,6 +274,15 @@ Fix (c695043, not yet run): the plan stage keeps its reroute in
 checks the swapped database. Swaps leave every wire in place and are undone
 where they would take a cell below the hold floor at FF.
 
+A probe of the new lines on rel-2's repaired database (``eco/route.odb``,
+the plan and reroute left out, in folders of its own, since removed): the
+swaps found nothing to do (+3.9 ps against the 3 ps margin, no swap),
+``eco_apply.py`` wrote the database that the check reads, and
+``eco_check.tcl`` read it and stopped on the hold of -0.8 ps that the plan
+exists to fix (59 s, 63 s, 3 s and about 100 s). The paths of the stage's
+new steps hold; the swaps on a rerouted database with a setup miss have not
+been run.
+
 Where rel-2 stands
 ------------------
 

@@ -3,6 +3,7 @@ BUILD := $(ROOT)/build
 TILE := $(BUILD)/tcl_tile
 TOP := $(BUILD)/tcl_top
 TOP_ECO := $(TOP)/eco
+TOP_CLOCK := $(TOP)/eco_clock
 
 FLOW_COMMON := platform.tcl common.tcl settings.py stage.sh
 PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
@@ -218,13 +219,14 @@ $(TOP)/reports/place_summary.txt: $(TOP)/report_place.hash
 top-check: $(TOP)/place.odb
 	cd $(ROOT) && $(python) scripts/check_floorplan.py tcl_top build/tcl_top/place.odb
 
-.PHONY: top-cts top-groute top-route top-eco-vt top-eco-repair top-eco top-gds top-bumps top-final top-views
+.PHONY: top-cts top-groute top-route top-eco-vt top-eco-repair top-eco top-eco-clock top-gds top-bumps top-final top-views
 top-cts: $(TOP)/cts.odb
 top-groute: $(TOP)/groute.odb
 top-route: $(TOP)/final.odb
 top-eco-vt: $(TOP)/eco_swaps.txt
 top-eco-repair: $(TOP_ECO)/route.odb
 top-eco: $(TOP_ECO)/eco.odb
+top-eco-clock: $(TOP_CLOCK)/eco.odb
 top-gds: $(TOP)/final.gds
 top-bumps: $(TOP)/bumps_VDD.loc
 top-final: $(TOP)/reports/final_summary.txt
@@ -310,7 +312,28 @@ $(TOP_ECO)/eco.odb: $(TOP)/eco.hash
 	$(call run_in,tcl_top,build/tcl_top/eco,eco_check,$(openroad) flow/eco_check.tcl)
 	@cat $(TOP)/eco_2/reports/eco_vt.txt $(TOP_ECO)/reports/eco.txt
 
-$(TOP)/fill.hash: FORCE $(TOP_ECO)/eco.odb top_fill.tcl $(FLOW_COMMON) $(TOP_SETTINGS)
+# the tiles' clock pins, last stage of the round: the routed wires of the
+# tiles' own clock tree are not symmetric as top_cts.tcl built it (rel-2:
+# tiles 3 and 4 18.2 ps apart after the repair session's reroute, against the
+# 10 ps that the tile's west-port hold budget assumes), so threshold swaps in
+# that tree bring neighbours within 7 ps, and eco_check.tcl judges the result
+# again at SS and FF. its own digest, so that the plan stage and its reroute
+# are not run again for it. no wire changes, so the router's report of the
+# plan stage stands.
+$(TOP)/eco_clock.hash: FORCE $(TOP_ECO)/eco.odb $(TILE_VIEWS) eco_extract.tcl eco_clock_pins.tcl eco_apply.py eco_check.tcl extract.tcl $(FLOW_COMMON) $(TOP_SETTINGS) $(TOP_SDC)
+	$(hash)
+$(TOP_CLOCK)/eco.odb: $(TOP)/eco_clock.hash
+	rm -rf $(TOP_CLOCK)
+	mkdir -p $(TOP_CLOCK)/reports
+	cp $(TOP_ECO)/eco.odb $(TOP_CLOCK)/route.odb
+	cp $(TOP_ECO)/reports/eco_drc.rpt $(TOP_CLOCK)/reports/eco_drc.rpt
+	$(call run_in,tcl_top,build/tcl_top/eco_clock,eco_extract,$(openroad) flow/eco_extract.tcl)
+	$(call run_in,tcl_top,build/tcl_top/eco_clock,eco_clock_pins,$(openroad) flow/eco_clock_pins.tcl)
+	$(call run_in,tcl_top,build/tcl_top/eco_clock,eco_apply,$(python) flow/eco_apply.py build/tcl_top/eco_clock/route.odb build/tcl_top/eco_clock/eco_clock_swaps.txt build/tcl_top/eco_clock/eco.odb)
+	$(call run_in,tcl_top,build/tcl_top/eco_clock,eco_check,$(openroad) flow/eco_check.tcl)
+	@cat $(TOP_CLOCK)/reports/eco_clock_pins.txt $(TOP_CLOCK)/reports/eco.txt
+
+$(TOP)/fill.hash: FORCE $(TOP_CLOCK)/eco.odb top_fill.tcl $(FLOW_COMMON) $(TOP_SETTINGS)
 	$(hash)
 $(TOP)/final.odb: $(TOP)/fill.hash
 	$(call run,tcl_top,fill,$(openroad) flow/top_fill.tcl)

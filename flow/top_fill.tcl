@@ -1,6 +1,6 @@
 source flow/common.tcl
-# the routed database after the ECO round (eco/eco.odb)
-open_stage $out/eco/eco.odb
+# the routed database after the ECO round's last stage (eco_clock/eco.odb)
+open_stage $out/eco_clock/eco.odb
 
 # filler cells only: decap placed after routing can break spacing to wires
 filler_placement $fill_cells

@@ -316,7 +316,8 @@ $(TOP_ECO)/eco.odb: $(TOP)/eco.hash
 # tiles' own clock tree are not symmetric as top_cts.tcl built it (rel-2:
 # tiles 3 and 4 18.2 ps apart after the repair session's reroute, against the
 # 10 ps that the tile's west-port hold budget assumes), so threshold swaps in
-# that tree bring neighbours within 7 ps, and eco_check.tcl judges the result
+# that tree bring neighbours within 7 ps where they can (at SS, TT and FF,
+# each in a session of its own), and eco_check.tcl judges the result
 # again at SS and FF. its own digest, so that the plan stage and its reroute
 # are not run again for it. no wire changes, so the router's report of the
 # plan stage stands.

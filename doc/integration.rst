@@ -27,6 +27,16 @@ levels meets setup and hold in every mode and corner (hold +3.2 ps at FF,
 ``runs/flat_timing.rst``), now that the tile's views carry the derates in
 their check arcs (Views, below).
 
+The release pass rel-2 (``make signoff`` from an empty build folder,
+``runs/release_pass.rst``) repeated the tile exactly (tile-r6, SIGNOFF PASS
+in tile-s8) and built the top again as top-r10 with its ECO round top-e10,
+signed off in top-s10 (SIGNOFF PASS, 28 checks: setup +3.2 ps, hold
++4.8 ps, 266.3 mW, drop 1.155% and 1.092%). Its die, floorplan, pins, scan
+chains and grid are those of top-r8, from the same scripts; where its
+figures differ they are given below with its run. Flat timing of rel-2's
+top meets setup and hold everywhere but misses two of the clock limits
+below at FF.
+
 Pins
 ----
 
@@ -214,7 +224,15 @@ and the ``core_clk`` registers spread over 171 ps (``runs/top_r4.rst``). In
 sign-off run top-s9 on top-e9b the mean arrival is 570.9 ps (``core_clk``)
 and 371.7 ps (``rx_clk``) at SS, and the port registers lie within 22.0 ps
 (``core_clk``, 100 registers) and 32.9 ps (``rx_clk``, 4,224) of the mean
-(top-s8g on top-e8e: 570.8 ps, 371.5 ps, 22.5 ps and 32.6 ps).
+(top-s8g on top-e8e: 570.8 ps, 371.5 ps, 22.5 ps and 32.6 ps). In top-s10
+on top-e10 the mean arrival is 582.3 ps (``core_clk``) and 364.7 ps
+(``rx_clk``) at SS, and the port registers lie within 34.8 ps (99
+registers) and 27.6 ps (4,224) of the top's mean. Against the mean of all
+``core_clk`` registers of both levels, which flat timing takes, the top's
+port registers reach 50.6 ps at FF in rel-2 (50 ps allowed; 42.5 ps in
+top-e9b), an open miss: the tiles' clock tree routes slower than the tree
+stage's estimate, so the tiles' registers, most of the clock's registers,
+land late.
 
 In sign-off run tile-s5 the mean arrival at the tile's registers is 254.9 ps
 after the clock pin at SS, 199.0 ps at TT and 167.8 ps at FF. Each of the
@@ -267,7 +285,13 @@ the clock pins of neighbouring tiles within 10 ps of each other for the hold
 minimums below. They were 0.6 ps apart (2.6 ps over all eight) at the clock
 tree of top-c6, up to 36 ps apart in the routed top of top-r1, within
 8.7 ps in the routed top of top-e8e, and within 9.2 ps in that of top-e9b
-(flat timing, ``runs/flat_timing.rst``).
+(flat timing, ``runs/flat_timing.rst``). In rel-2 the routed tree put tiles
+3 and 4 17.6 ps apart at SS; the ECO round's clock-pin stage
+(``flow/eco_clock_pins.tcl``) balances them by threshold swaps in the
+tiles' tree, and rel-2's one swap, chosen at SS, left 6.7 ps at SS, 9.2 ps
+at TT and 11.4 ps at FF, over the limit. The stage now reads all three
+corners (7.2 ps at FF on a copy of rel-2's database, not yet through flat
+timing).
 
 .. list-table:: ``tcl_tile`` budgets outside the block, functional mode
    :header-rows: 1
@@ -404,6 +428,12 @@ Each SRAM counts 4 mW.
      - 1.091%
      - 266.0 mW, tiles at 21.01 mW each
      - top-e9b (top-s9)
+   * - top
+     - 1.9%
+     - 1.155%
+     - 1.092%
+     - 266.3 mW, tiles at 21.01 mW each
+     - top-e10 (top-s10, rel-2)
 
 Both levels meet their shares; the drops add to at most 1.52% against 2.4%
 (``doc/power_grid.rst``). Top-r1, on the first grid, read 9.85% and 14.69%.
@@ -471,7 +501,10 @@ their final databases. The tile's present views were written from the final
 database of run tile-r4 (after the ECO round of tile-e2), which is signed off
 in tile-s5, and the top's from that of run top-r8 after its ECO round top-e9b
 (flow of commit dd08764), which is signed off in top-s9. The top's views hold
-the tile of tile-r4. Both levels' Liberty views were written with the views
+the tile of tile-r4. In the release pass rel-2 the top's views were written
+again from top-e10 (signed off in top-s10), with the tile of tile-r6, whose
+views are those of tile-r4 byte for byte; the table names top-e9b's, and
+rel-2's differ from them in the figures below. Both levels' Liberty views were written with the views
 stage of this commit (derated check arcs).
 
 .. list-table::
@@ -545,11 +578,22 @@ registers.
      - 318.7 to 337.5
      - 391.5 to 416.0
      - top-e9b
+   * - ``tcl_top``
+     - ``core_clk``
+     - 524.9 to 556.8
+     - 624.0 to 667.0
+     - top-e10 (rel-2)
+   * - ``tcl_top``
+     - ``rx_clk``
+     - 317.0 to 335.4
+     - 384.8 to 407.1
+     - top-e10 (rel-2)
 
 The top's Liberty holds only the paths from and to its ports. The SRAMs
 have typical timing only, and the top's SDC derates them by 10% at every
 corner. The area in each Liberty file is the cells' area (9,725 um2 for the
-tile of tile-r4, 89,391 um2 for the top of top-e9b), not the outline's.
+tile of tile-r4, 89,391 um2 for the top of top-e9b, 89,481 um2 for that of
+top-e10), not the outline's.
 
 ``write_timing_model`` leaves out the SDC's derates (5% on cell and net
 delays, early and late), so the model's setup and hold constraints are those

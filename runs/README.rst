@@ -928,6 +928,61 @@ Commits name the tree that the run used.
      - ---
      - ---
      - :doc:`release_pass`
+   * - tile-x2
+     - tile
+     - release bars on tile-r6 after tile-s8 (``make release-tile``, four jobs, beside the top's final stages): SIGNOFF PASS, 27 checks, 19 record items equal to ``runs/signoff.csv``
+     - +16.3
+     - 0
+     - +2.0
+     - 0
+     - 0
+     - ---
+     - ---
+     - :doc:`release_pass`
+   * - top-e10
+     - top
+     - rel-2's plan stage again on the repaired database (dbefb14): the same five splits, whole reroute (0 markers), four threshold swaps -8.5 to +3.2 ps, hold +1.9 ps; then the clock-pin stage (03ef938): one swap in the tiles' tree, neighbouring tile pins 17.6 to 6.7 ps apart at SS, hold +4.8 ps
+     - +3.2
+     - 0
+     - +4.8 (FF)
+     - 0
+     - 0
+     - ---
+     - ---
+     - :doc:`release_pass`
+   * - top-s10
+     - top
+     - recorded sign-off run of rel-2 on top-e10 (``make signoff``, ten jobs, beside flat timing and the own checks): SIGNOFF PASS, 28 checks; 266.3 mW, drop 1.155% VDD, 1.092% VSS; slew worst 303.1 ps
+     - +3.2
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - ---
+     - 9,221
+     - :doc:`release_pass`
+   * - flat-e10
+     - both
+     - ``make flat-timing`` on top-e10 with tile-r6: setup and hold met everywhere (hold +0.4 ps, func, FF); at FF tiles 3 and 4's clock pins 11.4 ps apart (limit 10) and the top's port registers 50.6 ps from the mean (limit 50): fails
+     - +3.2
+     - 0
+     - +0.4
+     - ---
+     - ---
+     - ---
+     - ---
+     - :doc:`release_pass`
+   * - own-e10
+     - both
+     - own checks on rel-2's final databases beside top-s10: scan shift, reset, threshold flavours, tile floorplan all pass
+     - ---
+     - ---
+     - ---
+     - ---
+     - ---
+     - ---
+     - ---
+     - :doc:`release_pass`
    * - top-s7
      - top
      - part of a sign-off run on routed top-r7's swapped database (not recorded): routing, drop and nine more checks pass

@@ -283,14 +283,323 @@ exists to fix (59 s, 63 s, 3 s and about 100 s). The paths of the stage's
 new steps hold; the swaps on a rerouted database with a setup miss have not
 been run.
 
-Where rel-2 stands
+The end of rel-2
+----------------
+
+The build folder survived into the next session. ``make signoff`` in it on
+dbefb14 (2026-12-26, 00:23 UTC) ran the plan stage again from the repair
+stage's database, as the split digests intended; the tile's sign-off run,
+a make target without a file, ran a third time beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - time (UTC, 2026-12-26)
+     - step
+   * - 00:23
+     - ``make signoff`` on dbefb14: the plan stage (top-e10) starts from
+       ``eco/route.odb``; the tile's sign-off run beside it
+   * - 00:25 to 01:30
+     - the plan writes the same five split edits (95 s); the whole top is
+       routed again (3,907 s, 65,577 nets; the router's violations stood at
+       14 for most of its iterations and reached 0 at its 62nd, as in rel-2's
+       first try)
+   * - about 01:15
+     - the tile's sign-off run: SIGNOFF PASS, 26 checks, the same figures
+   * - 01:33
+     - threshold swaps on the reroute (``eco_2/``): setup -8.5 ps to
+       +3.2 ps with four swaps, hold +1.9 ps; ``eco_check.tcl`` passes
+       (setup +3.2 ps, hold +1.9 ps, no slew violator, no marker)
+   * - 01:38 to 02:16
+     - the tile's release bars (tile-x2, ``make release-tile``, four jobs,
+       beside the top's final stages and the start of its sign-off run):
+       SIGNOFF PASS, 27 checks, its 19 record items equal to
+       ``runs/signoff.csv``
+   * - 01:55
+     - the top's final stages done; its sign-off run, flat timing and the
+       own checks start
+   * - 02:05
+     - flat timing stops in func at SS: setup +3.2 ps and hold +20.1 ps
+       met, but the tiles' clock pins stand 17.6 ps apart between tiles 3
+       and 4, over the 10 ps that the tile's west-port hold budget assumes
+   * - 02:18
+     - the make is stopped (SIGTERM to its process group; nothing was left
+       running); the own checks had passed on both levels
+   * - 02:20
+     - ``make signoff`` again on 03ef938, which adds the clock-pin stage
+       (below): the stage, the top's final stages (fill, stream, bumps,
+       final report and the drop analysis, 651 s) and the tile's sign-off run
+       once more
+   * - 02:28
+     - the clock-pin stage: one swap, worst step 17.6 ps to 6.7 ps at SS;
+       ``eco_check.tcl``: setup +3.2 ps, hold +4.8 ps (stage 3 minutes)
+   * - 02:40
+     - the top's final stages done (drop analysis 651 s); the top's views
+       written beside the tile's sign-off run (``make -C flow top-views``,
+       three corners side by side, 125 to 140 s each)
+   * - 03:09
+     - the tile's sign-off run: SIGNOFF PASS, 26 checks, the same figures
+       (its fourth run on this database); the top's sign-off run (top-s10),
+       flat timing and the own checks start
+   * - 03:37
+     - the own checks pass on both levels: scan shift (2 and 24 chains),
+       four-state reset, threshold flavours (SLVT 0.7% and 0.5%), tile
+       floorplan (52.1% after placement, aspect 1.499)
+   * - 03:48
+     - flat timing in func at FF: the tiles' clock pins 11.4 ps apart
+       (tiles 3 and 4) and the top's port registers up to 50.6 ps from the
+       clock's mean; flat timing stops there (the make's flat target runs
+       without -k); shift mode was run after it by hand
+       (``make -k flat-timing FLAT_RUNS="shift_SS shift_TT shift_FF"``)
+   * - 04:52
+     - top-s10: SIGNOFF PASS, 28 checks (5,567 s); ``runs/signoff.csv``
+       takes its figures; the make ends in error, from flat timing
+
+The tiles' clock pins (top-e10)
+-------------------------------
+
+``top_cts.tcl`` gives the tiles a clock tree of their own along the row
+below them: a binary tree of BUFx16f buffers, each midway between its two
+children, so that every tile pin sees the same buffers and wire lengths. The
+placement estimate reads it so; the routed wires do not.
+``scripts/tile_clock_pins.tcl`` (SS, the midpoint of the early and late
+arrival, with the extraction named) on the databases of rel-2:
+
+.. list-table:: tile clock pins at SS, ps
+   :header-rows: 1
+
+   * - database
+     - tiles 0 to 7
+     - worst step between neighbours
+   * - global route, placement estimate
+     - 329.2, 328.9, 328.4, 328.0, 327.6, 327.2, 327.2, 326.9
+     - 0.5
+   * - detailed route (``route.odb``, its ECO extraction)
+     - 345.1, 350.0, 351.6, 350.0, 360.7, 361.4, 351.3, 348.2
+     - 10.7 (tiles 3 and 4)
+   * - repair session's reroute (``eco/route.odb``)
+     - 345.3, 349.9, 350.9, 347.1, 365.3, 365.6, 355.1, 351.7
+     - 18.2 (tiles 3 and 4)
+   * - plan's reroute and swaps (``eco/eco.odb``)
+     - 347.5, 352.1, 353.1, 349.4, 366.1, 366.3, 357.3, 353.9
+     - 16.7 (tiles 3 and 4)
+
+Reading the arrivals along the tree on ``eco/eco.odb`` (SS, its check's
+extraction): the wire from ``clktile_tcl_tile_1`` to its western child
+``clktile_tcl_tile_1_0``, the branch above tiles 4 and 5, takes 37.6 ps
+(262.5 ps at the driver's output, 300.1 ps at the child's input), where the
+net's other branch and the two branches of its western twin
+``clktile_tcl_tile_0`` take 28.3, 25.8 and 26.0 ps; the slower input edge
+also makes the child 3 ps slower than its twins. The two nets have the same
+routed length (240.2 and 240.4 um, 220 and 230 um of it on M6), but the
+eastern one carries 17 um of M4 where the western carries 7 um (routed
+length by layer, read from the database's wires), and M4 has 20 ohm/um
+against M6's 12 in the platform's layer figures. Ten more microns of M4 next
+to the driver, ahead of the branch's load, would add a few picoseconds;
+where on the net the M4 lies was not read, so this is the likely cause, not
+a shown one. Each full reroute of the top draws the buffers' access anew,
+and the step grew from 10.7 ps at the first route to 18.2 ps at the repair
+session's reroute. top-e9b had read 9.2 ps (``runs/flat_timing.rst``),
+within the limit by 0.8 ps.
+
+Fix (03ef938): a last stage of the round, ``eco_clock/``
+(``flow/eco_clock_pins.tcl``), reads the late rising arrival at each tile's
+clock pin on the extracted wires, as flat timing does, tries every LVT
+buffer of the tiles' tree on its SLVT twin, keeps the swap that narrows the
+worst step between neighbours most without taking setup below its floor,
+and repeats until the step is 7 ps or less (3 ps inside the limit) or no
+swap narrows it; it stops the make if the step is still over 10 ps.
+``eco_apply.py`` makes the swaps and ``eco_check.tcl`` judges setup, hold,
+slew and routing again at SS and FF. At 03ef938 the stage read SS alone, and
+on rel-2 one swap did it there:
+
+.. code-block:: text
+
+   before worst_step_ps 17.6 (u_tile3 to u_tile4) setup_wns_ps 3.2
+   pins u_tile0 369.4 u_tile1 374.3 u_tile2 375.3 u_tile3 371.4 u_tile4 389.0 u_tile5 389.2 u_tile6 379.8 u_tile7 376.2
+   pass 1: swap clktile_tcl_tile_1_0 BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_SL, worst step 6.7 ps (u_tile3 to u_tile4)
+   after worst_step_ps 6.7 (u_tile3 to u_tile4) setup_wns_ps 3.2 swaps 1
+   pins u_tile0 369.4 u_tile1 374.3 u_tile2 375.3 u_tile3 371.4 u_tile4 378.1 u_tile5 378.3 u_tile6 379.8 u_tile7 376.3
+   eco_check: after setup_wns_ps 3.2 hold_wns_ps 4.8 slew_violators 0 route_violations 0
+
+The worst hold at FF went from +1.9 ps to +4.8 ps, since the earlier clock
+at tiles 4 and 5 gives their inputs from the top more room. The same stage
+ran first on a copy of the database outside make, with the same result, and
+its stop fired there on a limit and target of 2 ps that the tree cannot
+reach (two swaps, 4.9 ps, ``eco_clock_pins: neighbouring tiles' clock pins
+still 4.9 ps apart, over 2 ps``, exit 1).
+
+Flat timing of the pass then read the step between tiles 3 and 4 at every
+corner: 6.7 ps at SS, 9.2 ps at TT and 11.4 ps at FF. A threshold swap gains
+less at the fast corners, while the wires' mismatch stays, so one swap chosen
+at SS leaves FF over the limit.
+
+Fix (7610002, not yet run in a pass): the stage times the tile pins at SS,
+TT and FF, each corner in a session of its own that makes the swaps chosen
+so far and tries each remaining buffer alone, and keeps the swap that
+narrows the worst step over the three corners. On a copy of rel-2's
+plan-stage database (``eco/eco.odb``, outside make, two threads a session):
+
+.. code-block:: text
+
+   before worst_step_ps 17.6 (SS, u_tile3 to u_tile4) setup_wns_ps 3.2
+   pins SS u_tile0 369.4 u_tile1 374.3 u_tile2 375.3 u_tile3 371.4 u_tile4 389.0 u_tile5 389.2 u_tile6 379.8 u_tile7 376.2
+   pins TT u_tile0 293.9 u_tile1 298.6 u_tile2 299.4 u_tile3 295.6 u_tile4 311.5 u_tile5 311.8 u_tile6 303.1 u_tile7 299.7
+   pins FF u_tile0 249.8 u_tile1 254.4 u_tile2 255.1 u_tile3 251.4 u_tile4 266.4 u_tile5 266.6 u_tile6 258.6 u_tile7 255.1
+   pass 1: swap clktile_tcl_tile_1 to BUFx16f_ASAP7_75t_SL, worst step 10.8 ps (FF, u_tile3 to u_tile4), setup 3.2 ps
+   pass 2: swap clktile_tcl_tile_1_0 to BUFx16f_ASAP7_75t_SL, worst step 7.2 ps (FF, u_tile3 to u_tile4), setup 3.2 ps
+   pass 3: no swap narrows the worst step
+   after worst_step_ps 7.2 (FF, u_tile3 to u_tile4) setup_wns_ps 3.2 swaps 2
+   pins SS u_tile0 369.4 u_tile1 374.3 u_tile2 375.3 u_tile3 371.4 u_tile4 366.3 u_tile5 366.6 u_tile6 368.1 u_tile7 364.5
+   pins TT u_tile0 293.9 u_tile1 298.6 u_tile2 299.4 u_tile3 295.6 u_tile4 297.5 u_tile5 297.7 u_tile6 296.0 u_tile7 292.5
+   pins FF u_tile0 249.8 u_tile1 254.4 u_tile2 255.1 u_tile3 251.4 u_tile4 258.6 u_tile5 258.8 u_tile6 254.5 u_tile7 251.1
+
+``eco_apply.py`` and ``eco_check.tcl`` on the copy: setup +3.2 ps, hold
++4.8 ps, no slew violator, no marker. The stop fired on the 2 ps limit
+(``still 7.2 ps apart, over 2 ps``, exit 1). The three sessions and the
+passes took about five minutes at two threads. Flat timing has not been run
+on this result.
+
+The cause, the router's layer choice at the tree's buffers, stays: routing
+the tiles' tree before the other nets, or on M5 and above with a rule of its
+own, would remove it at the route and has not been tried.
+
+Sign-off of the pass (top-s10, tile-s8, tile-x2)
+------------------------------------------------
+
+top-s10 (``signoff run signoff/tcl_top.toml -j 10 --record``, from ``make
+signoff``, beside flat timing and the own checks) ends in SIGNOFF PASS with
+28 checks passed (lock, frozen, antenna, rebuilt, faults and record not
+applicable; the lock has no locked copy to compare beside the clone, and
+top-s9, which counted 29, ran in the project's working tree).
+It wrote its figures to ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-s10 (rel-2: top-r10, top-e10)
+     - top-s9 (top-e9b)
+   * - setup, worst mode and corner
+     - +3.2 ps (func, SS, ``g_result[1].u_stage.selected_reg`` to
+       ``u_collector.gather_data[17]_reg``)
+     - +3.6 ps (the same pair of stages, slice 0 and bit 4)
+   * - hold, worst mode and corner
+     - +4.8 ps (FF, ``g_load[7].u_stage.load_data1[20]_reg`` to
+       ``u_tile7/load_data1[20]``)
+     - +3.2 ps (FF, inside the top)
+   * - slew and capacitance
+     - 0 pins over, worst 303.1 ps (``place10456/A``, SS), 19.57 fF of
+       23.04
+     - 0 pins over, worst 317.4 ps
+   * - clock slew at TT, port registers from the mean (core_clk, SS)
+     - 34.3 ps, 34.8 ps (99 registers; 18.6 ps at TT, 13.4 ps at FF)
+     - 36.2 ps, 22.0 ps
+   * - routing, DRC, LVS
+     - 0 opens, shorts and rule violations of 65,715 nets; deck clean on
+       its windows; 7 of 7
+     - the same
+   * - power at the workload (TT), static drop
+     - 266.3 mW; 1.155% (VDD), 1.092% (VSS), at the track-table SRAMs
+     - 266.0 mW; 1.155%, 1.091%
+   * - cell area, wire length
+     - 9,220.8 um2, 764,902 um
+     - 9,127.6 um2, 769,492 um
+
+The tile's sign-off run ran four times on tile-r6 in this pass, each time
+SIGNOFF PASS with 26 checks and the same figures; ``runs/signoff.csv`` is
+unchanged for the tile. tile-x2, the tile's release bars on the same
+database, passed 27 checks with its 19 record items equal to the record.
+
+Flat timing and the own checks of the pass
+------------------------------------------
+
+``make flat-timing`` on rel-2's final databases (the top after the clock-pin
+stage of 03ef938, with the tile of tile-r6), one session of four threads at
+a time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup (ps)
+     - hold (ps)
+     - tiles 3 to 4 (ps)
+     - top's ``core_clk`` port registers from the mean (ps)
+     - verdict
+   * - func, SS
+     - +3.2
+     - +20.1
+     - 6.7
+     - 34.2
+     - pass
+   * - func, TT
+     - +130.0
+     - +13.6
+     - 9.2
+     - within 50
+     - pass
+   * - func, FF
+     - +183.9
+     - +0.4
+     - 11.4
+     - 50.6
+     - fail (both)
+   * - shift, SS
+     - +311.6
+     - +22.7
+     - 6.7
+     - within 50
+     - pass
+   * - shift, TT
+     - +468.3
+     - +15.4
+     - 9.2
+     - within 50
+     - pass
+   * - shift, FF
+     - +559.5
+     - +5.5
+     - 11.4
+     - within 50
+     - fail (tiles)
+
+Setup and hold are met in every mode and corner, flat as at the top. Two
+of the script's own limits are missed at FF. The step between tiles 3 and 4
+is the clock-pin stage's single corner (above); the stage of 7610002 reads
+7.2 ps at FF on the same database but has not been run through the final
+stages and flat timing. The top's 99 ``core_clk`` port registers lead the
+mean of all ``core_clk`` registers of both levels (in which the tiles'
+56,936 weigh most) by up to 34.2 ps at SS and 50.6 ps at FF; top-e9b read 23.9 ps and 42.5 ps
+(``runs/flat_timing.rst``). The tiles' clock pins stand about 25 ps later
+against the top's registers than in top-r8 (326.9 to 329.2 ps at the tree of
+top-r9 and top-r10, 301.0 to 303.8 ps at top-r8's, where the register tree's
+mean moved by 11.6 ps), and routing adds 16 to 39 ps more to the tiles' tree
+than the tree stage's estimate on M5 (the first table above). The tree stage
+balances the tiles against that estimate, so the tiles' registers land late
+at every corner, most at FF, where the top's register tree shrinks more.
+The clock-pin stage's swaps of 7610002 move tiles 4 to 7 earlier and narrow
+this too, by about 2 ps at FF as estimated from the arrivals above (not
+measured); a fix at the cause
+(the tile tree built against its routed delay) has not been made.
+
+The own checks (``make own-checks``) passed on both final databases beside
+the top's sign-off run: scan shift of both levels (the top's 24 chains of
+536 to 4,070 flops), the four-state reset of both levels at the netlist and
+the RTL, the threshold flavours (SLVT 0.7% in the tile, 0.5% in the top)
+and the tile's floorplan (52.1% after placement, aspect 1.499).
+
+Wall time of rel-2
 ------------------
 
-The build folder of rel-2 holds the tile's final database and views, its
-sign-off run (SIGNOFF PASS), and the top's repaired database
-(``eco/route.odb``, the repair stage's result). ``make signoff`` in it on
-c695043 or later runs the plan stage again (about 70 minutes: plan, reroute,
-swaps, check), the tile's sign-off run beside it, the top's final stages,
-the top's sign-off run with flat timing and the own checks, if the folder
-survives; ``make release`` follows. Wall time so far: 18:33 to 23:47 (5 h
-14 min), the ten minutes lost at 20:30 included.
+18:33 to 23:47 on 2026-12-25 (5 h 14 min, the tile's flow, the top to its
+plan, ten minutes lost at 20:30), then 00:23 to 04:52 on 2026-12-26 (4 h
+29 min: the plan stage again, the clock-pin stage from 02:20, the final
+stages, the tile's and the top's sign-off runs, flat timing and the own
+checks; 25 minutes of it were the first final stages and sign-off start
+before the make was stopped at 02:18). The pass took four makes on commits
+c9850ce, efa6d7b, dbefb14 and 03ef938; each make ran again only the stages
+whose inputs' content had changed. An uninterrupted ``make signoff`` from an
+empty build folder has not run to its end. The release bars on the top
+(``make release-top``, about 95 minutes by top-s10's time) have not been
+run.

@@ -20,16 +20,16 @@ tcl_top,bench_full_end_ns,2632
 tcl_top,bench_full_start_ns,393
 tcl_top,bench_latency_cycles,193
 tcl_top,bench_sector_cycles,64
-tcl_top,cell_area_um2,9127.55
+tcl_top,cell_area_um2,9220.8
 tcl_top,core_area_um2,209401
 tcl_top,die_area_um2,218362
 tcl_top,excepted_endpoints,4720
 tcl_top,exceptions,15
-tcl_top,hold_slack_ns,0.003232
+tcl_top,hold_slack_ns,0.004816
 tcl_top,max_delays_ns,2.8
 tcl_top,period_ns,1
-tcl_top,power_mw,266.049
-tcl_top,setup_slack_ns,0.003627
+tcl_top,power_mw,266.305
+tcl_top,setup_slack_ns,0.003232
 tcl_top,synth_cells,45108
-tcl_top,timed_endpoints,66214
-tcl_top,wire_length_um,769492
+tcl_top,timed_endpoints,66210
+tcl_top,wire_length_um,764902

@@ -983,6 +983,28 @@ Commits name the tree that the run used.
      - ---
      - ---
      - :doc:`release_pass`
+   * - top-e10b
+     - top
+     - the clock-pin stage of 7610002 on rel-2's plan-stage database (three corners): two swaps in the tiles' tree, neighbouring tile pins at most 7.2 ps apart (FF); final stages and views again; not signed off
+     - +3.2
+     - 0
+     - +4.8 (FF)
+     - 0
+     - 0
+     - ---
+     - ---
+     - :doc:`release_pass`
+   * - flat-e10b
+     - both
+     - ``make flat-timing`` on top-e10b with tile-r6: passes in every mode and corner (hold +2.0 ps at FF; tile pins within 7.2 ps; the top's port registers 48.9 ps from the mean at FF, 50 allowed)
+     - +3.2
+     - 0
+     - +2.0
+     - ---
+     - ---
+     - ---
+     - ---
+     - :doc:`release_pass`
    * - top-s7
      - top
      - part of a sign-off run on routed top-r7's swapped database (not recorded): routing, drop and nine more checks pass

@@ -603,3 +603,68 @@ whose inputs' content had changed. An uninterrupted ``make signoff`` from an
 empty build folder has not run to its end. The release bars on the top
 (``make release-top``, about 95 minutes by top-s10's time) have not been
 run.
+
+The three-corner clock-pin stage on rel-2 (top-e10b)
+----------------------------------------------------
+
+After top-s10 the clone moved to a6a02a6 (the flow of 7610002), and ``make
+-C flow top-gds top-final`` then ``make -C flow -j 3 top-views`` ran in
+rel-2's build folder (05:00 to 05:20 UTC): the clock-pin stage's digest
+changed, so it ran again from ``eco/eco.odb`` (extraction 61 s, the three
+corners' sessions 393 s at twelve threads, ``eco_check`` 104 s), followed
+by the top's final stages and its views. The stage chose the same two swaps
+as on the copy (``clktile_tcl_tile_1``, ``clktile_tcl_tile_1_0``; 7.2 ps at
+FF), and ``eco_check.tcl`` read setup +3.2 ps, hold +4.8 ps, no slew
+violator, no marker; the final summary reads the same. This database,
+top-e10b, replaces top-e10 in that build folder; it has not had a sign-off
+run.
+
+``make -k -j 3 flat-timing`` on it with tile-r6 (three sessions of four
+threads side by side, 05:08 to 05:29) passed in every mode and corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup (ps)
+     - hold (ps)
+     - worst step between neighbours' clock pins (ps)
+     - top's ``core_clk`` port registers from the mean (ps)
+   * - func, SS
+     - +3.2
+     - +18.1
+     - 5.1 (tiles 3 and 4)
+     - 29.4
+   * - func, TT
+     - +133.8
+     - +13.6
+     - 4.7 (tiles 0 and 1)
+     - 41.1
+   * - func, FF
+     - +185.7
+     - +2.0
+     - 7.2 (tiles 3 and 4)
+     - 48.9
+   * - shift, SS
+     - +315.4
+     - +18.1
+     - 5.1
+     - 29.9 (500 allowed in shift)
+   * - shift, TT
+     - +470.6
+     - +15.4
+     - 4.7
+     - 30.9
+   * - shift, FF
+     - +560.3
+     - +5.5
+     - 7.2
+     - 35.7
+
+Both limits that top-e10 missed are met: tiles 3 and 4 from 11.4 ps to
+7.2 ps at FF, and the top's port registers from 50.6 ps to 48.9 ps, since
+tiles 4 to 7 now clock earlier and the clock's mean moves with them. The
+port-register margin is 1.1 ps at FF; its cause, the tiles' tree routing
+slower than the tree stage's estimate, stays. The own checks were not run
+again on top-e10b, whose netlist differs from top-e10's in the flavour of
+two clock buffers.

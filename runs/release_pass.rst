@@ -665,6 +665,7 @@ Both limits that top-e10 missed are met: tiles 3 and 4 from 11.4 ps to
 7.2 ps at FF, and the top's port registers from 50.6 ps to 48.9 ps, since
 tiles 4 to 7 now clock earlier and the clock's mean moves with them. The
 port-register margin is 1.1 ps at FF; its cause, the tiles' tree routing
-slower than the tree stage's estimate, stays. The own checks were not run
-again on top-e10b, whose netlist differs from top-e10's in the flavour of
-two clock buffers.
+slower than the tree stage's estimate, stays. ``make own-checks`` on top-e10b and tile-r6
+(05:33 to 05:55, alone but for a CI run in another clone) passed: scan shift
+and four-state reset of both levels, threshold flavours (SLVT 0.7% and
+0.5%) and the tile's floorplan.

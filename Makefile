@@ -44,8 +44,10 @@ signoff:
 	$(MAKE) -j 2 signoff-tile top-layout
 	$(MAKE) -j 3 signoff-top flat-timing-serial own-checks
 
+# one mode and corner at a time beside the top's sign-off run; -k runs every
+# mode and corner even when one fails, so that each miss is reported
 flat-timing-serial:
-	$(MAKE) -j1 flat-timing
+	$(MAKE) -k -j1 flat-timing
 
 # the release bars, on the databases of a finished make signoff whose
 # figures stand in runs/signoff.csv: the sign-off command compares a release

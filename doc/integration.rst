@@ -33,9 +33,14 @@ in tile-s8) and built the top again as top-r10 with its ECO round top-e10,
 signed off in top-s10 (SIGNOFF PASS, 28 checks: setup +3.2 ps, hold
 +4.8 ps, 266.3 mW, drop 1.155% and 1.092%). Its die, floorplan, pins, scan
 chains and grid are those of top-r8, from the same scripts; where its
-figures differ they are given below with its run. Flat timing of rel-2's
-top meets setup and hold everywhere but misses two of the clock limits
-below at FF.
+figures differ they are given below with its run. Flat timing of top-e10
+meets setup and hold everywhere but misses two of the clock limits below at
+FF. The clock-pin stage, which now reads three corners, then made top-e10b
+in the same build folder (two threshold swaps in the tiles' clock tree),
+signed off in top-s11 (SIGNOFF PASS, 28 checks: setup +3.2 ps, hold
++4.8 ps, 266.31 mW, drop 1.155% and 1.092%), on which flat timing meets
+every limit (run flat-s11). The views of release 1.0 are those of top-e10b
+with the tile of tile-r6.
 
 Pins
 ----
@@ -229,10 +234,12 @@ on top-e10 the mean arrival is 582.3 ps (``core_clk``) and 364.7 ps
 (``rx_clk``) at SS, and the port registers lie within 34.8 ps (99
 registers) and 27.6 ps (4,224) of the top's mean. Against the mean of all
 ``core_clk`` registers of both levels, which flat timing takes, the top's
-port registers reach 50.6 ps at FF in rel-2 (50 ps allowed; 42.5 ps in
-top-e9b), an open miss: the tiles' clock tree routes slower than the tree
-stage's estimate, so the tiles' registers, most of the clock's registers,
-land late.
+port registers reached 50.6 ps at FF on top-e10 (50 ps allowed; 42.5 ps in
+top-e9b), and reach 48.9 ps at FF on top-e10b (top-s11 reads the same
+figures at the top as top-s10), since its swaps clock tiles 4 to 7 earlier:
+a margin of 1.1 ps. Its cause stays: the tiles' clock tree routes slower
+than the tree stage's estimate, so the tiles' registers, most of the
+clock's registers, land late.
 
 In sign-off run tile-s5 the mean arrival at the tile's registers is 254.9 ps
 after the clock pin at SS, 199.0 ps at TT and 167.8 ps at FF. Each of the
@@ -290,8 +297,9 @@ tree of top-c6, up to 36 ps apart in the routed top of top-r1, within
 (``flow/eco_clock_pins.tcl``) balances them by threshold swaps in the
 tiles' tree, and rel-2's one swap, chosen at SS, left 6.7 ps at SS, 9.2 ps
 at TT and 11.4 ps at FF, over the limit. The stage now reads all three
-corners (7.2 ps at FF on a copy of rel-2's database, not yet through flat
-timing).
+corners; on top-e10b its two swaps leave at most 5.1 ps at SS, 4.7 ps at TT
+and 7.2 ps at FF between neighbours (flat timing, runs flat-e10b and
+flat-s11).
 
 .. list-table:: ``tcl_tile`` budgets outside the block, functional mode
    :header-rows: 1
@@ -434,6 +442,12 @@ Each SRAM counts 4 mW.
      - 1.092%
      - 266.3 mW, tiles at 21.01 mW each
      - top-e10 (top-s10, rel-2)
+   * - top
+     - 1.9%
+     - 1.155%
+     - 1.092%
+     - 266.31 mW, tiles at 21.01 mW each
+     - top-e10b (top-s11, rel-2, release 1.0)
 
 Both levels meet their shares; the drops add to at most 1.52% against 2.4%
 (``doc/power_grid.rst``). Top-r1, on the first grid, read 9.85% and 14.69%.
@@ -502,10 +516,11 @@ database of run tile-r4 (after the ECO round of tile-e2), which is signed off
 in tile-s5, and the top's from that of run top-r8 after its ECO round top-e9b
 (flow of commit dd08764), which is signed off in top-s9. The top's views hold
 the tile of tile-r4. In the release pass rel-2 the top's views were written
-again from top-e10 (signed off in top-s10), with the tile of tile-r6, whose
-views are those of tile-r4 byte for byte; the table names top-e9b's, and
-rel-2's differ from them in the figures below. Both levels' Liberty views were written with the views
-stage of this commit (derated check arcs).
+again from top-e10 (signed off in top-s10), and then from top-e10b (signed
+off in top-s11, the views of release 1.0), with the tile of tile-r6, whose
+views are those of tile-r4 byte for byte; the table names the views of
+release 1.0, and figures below name their run. Both levels' Liberty views
+were written with the views stage of this commit (derated check arcs).
 
 .. list-table::
    :header-rows: 1
@@ -516,27 +531,27 @@ stage of this commit (derated check arcs).
      - what it leaves out
    * - stream
      - ``tcl_tile.gds``, ``tcl_top.gds``
-     - the gds stage from the final DEF (tile-r4, top-e9b)
+     - the gds stage from the final DEF (tile-r4 and tile-r6, top-e10b)
      - the two SRAM masters, which have no layout in the platform and stay
        empty cells in the top's GDS
    * - abstract
      - ``tcl_tile.lef``, ``tcl_top.lef``
-     - the views stage from the final database (tile-r4, top-e9b)
+     - the views stage from the final database (tile-r4 and tile-r6, top-e10b)
      - everything inside the outline, since each used layer is blocked
        across the block
    * - timing
      - ``tcl_tile_SS.lib``, ``_TT``, ``_FF``, and the same for ``tcl_top``
-     - the views stage, one corner a session (tile-r4, top-e9b)
+     - the views stage, one corner a session (tile-r4 and tile-r6, top-e10b)
      - paths between registers inside the block, and power. The top's rest
        on the tile's Liberty and on the SRAMs' typical-only models, so they
        are estimates
    * - gate netlist
      - ``tcl_tile.v``, ``tcl_top.v``
-     - the final stage (tile-r4, top-e9b)
+     - the final stage (tile-r4 and tile-r6, top-e10b)
      - at the top, the tiles' and SRAMs' contents, fill and taps
    * - parasitics
      - ``tcl_tile_SS.spef``, ``_TT``, ``_FF``, and the same for ``tcl_top``
-     - the views stage, one corner a session (tile-r4, top-e9b)
+     - the views stage, one corner a session (tile-r4 and tile-r6, top-e10b)
      - at the top, the wires inside the tiles
    * - constraints
      - ``tcl_tile_func.sdc``, ``tcl_tile_shift.sdc``, and the same for
@@ -582,18 +597,18 @@ registers.
      - ``core_clk``
      - 524.9 to 556.8
      - 624.0 to 667.0
-     - top-e10 (rel-2)
+     - top-e10 and top-e10b (rel-2)
    * - ``tcl_top``
      - ``rx_clk``
      - 317.0 to 335.4
      - 384.8 to 407.1
-     - top-e10 (rel-2)
+     - top-e10 and top-e10b (rel-2)
 
 The top's Liberty holds only the paths from and to its ports. The SRAMs
 have typical timing only, and the top's SDC derates them by 10% at every
 corner. The area in each Liberty file is the cells' area (9,725 um2 for the
 tile of tile-r4, 89,391 um2 for the top of top-e9b, 89,481 um2 for that of
-top-e10), not the outline's.
+top-e10 and top-e10b), not the outline's.
 
 ``write_timing_model`` leaves out the SDC's derates (5% on cell and net
 delays, early and late), so the model's setup and hold constraints are those

@@ -1005,6 +1005,72 @@ Commits name the tree that the run used.
      - ---
      - ---
      - :doc:`release_pass`
+   * - tile-s9
+     - tile
+     - recorded sign-off run in one ``make signoff`` on rel-2's build folder (2ba0f5d, no flow stage ran) on tile-r6: SIGNOFF PASS, 26 checks, runs/signoff.csv unchanged for the tile
+     - +16.3
+     - 0
+     - +2.0
+     - 0
+     - 0
+     - ---
+     - ---
+     - :doc:`release_pass`
+   * - tile-x3
+     - tile
+     - release bars on tile-r6 after tile-s9 (``make release-tile``, four jobs): SIGNOFF PASS, 27 checks, 19 record items equal to ``runs/signoff.csv``
+     - +16.3
+     - 0
+     - +2.0
+     - 0
+     - 0
+     - ---
+     - ---
+     - :doc:`release_pass`
+   * - top-s11
+     - top
+     - recorded sign-off run of the same ``make signoff`` on top-e10b (ten jobs, beside flat timing and the own checks): SIGNOFF PASS, 28 checks; 266.31 mW, drop 1.155% VDD, 1.092% VSS; slew worst 303.1 ps; port registers 34.8 ps from the mean (SS)
+     - +3.2
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - ---
+     - 9,221
+     - :doc:`release_pass`
+   * - flat-s11
+     - both
+     - ``make flat-timing`` in the same ``make signoff`` (one session at a time): the same figures as flat-e10b, passes in every mode and corner
+     - +3.2
+     - 0
+     - +2.0
+     - ---
+     - ---
+     - ---
+     - ---
+     - :doc:`release_pass`
+   * - own-s11
+     - both
+     - own checks in the same ``make signoff`` on tile-r6 and top-e10b: scan shift, reset, threshold flavours, tile floorplan all pass
+     - ---
+     - ---
+     - ---
+     - ---
+     - ---
+     - ---
+     - ---
+     - :doc:`release_pass`
+   * - top-x1
+     - top
+     - release bars on top-e10b after top-s11 (``make release-top``, ten jobs): SIGNOFF PASS, 29 checks, 19 record items equal to ``runs/signoff.csv``; with tile-x3, release 1.0 (2ba0f5d)
+     - +3.2
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - ---
+     - 9,221
+     - :doc:`release_pass`
    * - top-s7
      - top
      - part of a sign-off run on routed top-r7's swapped database (not recorded): routing, drop and nine more checks pass

@@ -601,8 +601,8 @@ before the make was stopped at 02:18). The pass took four makes on commits
 c9850ce, efa6d7b, dbefb14 and 03ef938; each make ran again only the stages
 whose inputs' content had changed. An uninterrupted ``make signoff`` from an
 empty build folder has not run to its end. The release bars on the top
-(``make release-top``, about 95 minutes by top-s10's time) have not been
-run.
+(``make release-top``, about 95 minutes by top-s10's time) were not run on
+top-e10; they ran on top-e10b (top-x1, below).
 
 The three-corner clock-pin stage on rel-2 (top-e10b)
 ----------------------------------------------------
@@ -669,3 +669,104 @@ slower than the tree stage's estimate, stays. ``make own-checks`` on top-e10b an
 (05:33 to 05:55, alone but for a CI run in another clone) passed: scan shift
 and four-state reset of both levels, threshold flavours (SLVT 0.7% and
 0.5%) and the tile's floorplan.
+
+One ``make signoff`` on top-e10b (top-s11, tile-s9, tile-x3)
+-------------------------------------------------------------
+
+rel-2's clone moved to 2ba0f5d (records only since a6a02a6) and ran ``make
+signoff`` once, uninterrupted, in its build folder (06:15 to 09:07 UTC,
+2 h 52 min wall, 18.2 GB peak, nothing else running but the tile's release
+bars below). No flow stage ran: every stage's digest equalled that of the
+database already there (the tile of tile-r6, the top of top-e10b), so the
+make ran the sign-off command on both levels, flat timing and the own
+checks. The build folder was filled by the four earlier makes of the pass
+and by the clock-pin stage's run of a6a02a6; a single make from an empty
+build folder to the end has still not run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - time (UTC)
+     - result
+   * - tile-s9 (``signoff run signoff/tcl_tile.toml -j 3 --record``)
+     - 06:15 to 07:19
+     - SIGNOFF PASS, 26 checks; the tile's 17 figures in
+       ``runs/signoff.csv`` unchanged (setup +16.3 ps, hold +2.0 ps,
+       21.01 mW)
+   * - tile-x3 (``make release-tile``, four jobs, started by hand beside
+       tile-s9's last checks and the top's run)
+     - 07:16 to 07:59
+     - SIGNOFF PASS, 27 checks; its 19 record items equal to
+       ``runs/signoff.csv``
+   * - top-s11 (``signoff run signoff/tcl_top.toml -j 10 --record``, on
+       top-e10b)
+     - 07:20 to 09:06
+     - SIGNOFF PASS, 28 checks (lock, frozen, antenna, rebuilt, faults and
+       record not applicable: no locked copy beside the clone)
+   * - flat timing (``make -j1 flat-timing``, beside top-s11)
+     - 07:20 to 08:30
+     - passes in every mode and corner, the same figures as flat-e10b
+       (above)
+   * - own checks (``make -k check-scan check-reset check-vt
+       check-floorplan``, beside top-s11)
+     - 07:20 to 07:37
+     - pass: scan shift and four-state reset of both levels, SLVT 0.7% and
+       0.5%, the tile's floorplan
+
+top-s11's figures against top-s10's (top-e10, one swap in the tiles' tree):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-s11 (top-e10b)
+     - top-s10 (top-e10)
+   * - setup, worst (func, SS)
+     - +3.232 ps, ``g_result[1].u_stage.selected_reg`` to
+       ``u_collector.gather_data[17]_reg``
+     - +3.232 ps, the same path
+   * - hold, worst (FF)
+     - +4.849 ps, ``clu_data[1598]_reg`` to ``u_tile0/clu_in_data[62]``
+     - +4.816 ps
+   * - port registers from the mean, ``core_clk``, SS / TT / FF
+     - 34.8 / 18.6 / 13.4 ps (50 allowed)
+     - 34.8 ps at SS
+   * - clock-pin slew at TT
+     - 34.3 ps (60 allowed)
+     - 34.3 ps
+   * - data slew, worst
+     - 303.1 ps at SS (320 allowed), 0 pins over
+     - 303.1 ps
+   * - static drop at 266.31 mW (TT, workload)
+     - 1.155% VDD (8.09 mV at track-table SRAM 1), 1.092% VSS (7.64 mV at
+       track-table SRAM 2)
+     - 1.155%, 1.092% at 266.305 mW
+   * - routing, DRC, LVS
+     - 0 markers in the judged rules; LVS clean (metal traced to the pins)
+     - the same
+
+The two swaps of 7610002 moved the top's figures by less than 0.1 ps; they
+changed the tiles' clock arrivals at the top (tile pins within 7.2 ps at
+FF, flat timing) and nothing at the top's own registers. ``runs/signoff.csv``
+takes top-s11's figures (hold 0.004849 ns, 266.31 mW; the other 15 top
+figures unchanged).
+
+top-s11's mutant check kept one survivor among the two it drew (survivor 96:
+``u_tile5.u_load.word_valid`` stuck at 1 in the configuration stage), one
+of the four named in the specification (``runs/mutants.rst``), and passed.
+
+The top's release bars (top-x1)
+-------------------------------
+
+``make release-top`` (``signoff run signoff/tcl_top.toml --release -j 10
+--out build/release/tcl_top``) ran in rel-2's clone on top-e10b after
+top-s11 had written its figures to ``runs/signoff.csv`` (09:15 to 10:33
+UTC, alone but for a CI run in another clone). It ended in SIGNOFF PASS
+with 29 checks passed (lock, frozen, antenna, rebuilt and faults not
+applicable): its 19 record items equal to ``runs/signoff.csv`` (setup
+0.003232 ns, hold 0.004849 ns, 266.31 mW, 66,210 timed endpoints), the
+mutant check at the release's bar passed with one survivor of two draws.
+With tile-x3 on the tile, both levels have passed the release bars on the
+databases of the release's ``make signoff`` (2ba0f5d): that commit is
+release 1.0.

@@ -25,10 +25,10 @@ tcl_top,core_area_um2,209401
 tcl_top,die_area_um2,218362
 tcl_top,excepted_endpoints,4720
 tcl_top,exceptions,15
-tcl_top,hold_slack_ns,0.004816
+tcl_top,hold_slack_ns,0.004849
 tcl_top,max_delays_ns,2.8
 tcl_top,period_ns,1
-tcl_top,power_mw,266.305
+tcl_top,power_mw,266.31
 tcl_top,setup_slack_ns,0.003232
 tcl_top,synth_cells,45108
 tcl_top,timed_endpoints,66210

@@ -213,6 +213,11 @@ Clocks and port budgets
 
 The two clocks are asynchronous. Every path between them is bounded to one
 core period, with clock latency ignored, and hold is not checked across them.
+The paths from the 4,160 receive FIFO entry bits into the core domain are
+bounded to 1.8 ns instead. An entry is read no earlier than two core edges
+after the first synchronizer stage has taken the write pointer that covers it,
+and 200 ps of the two periods are kept for the clock latencies that the bound
+ignores.
 Cell and net delays carry a 5% derate either way. Inputs are driven by a
 BUFx2_ASAP7_75t_L and outputs see 4 fF, or 10 fF on ``hit_out_*``,
 ``link_valid`` and ``link_data``.

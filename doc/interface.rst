@@ -171,15 +171,18 @@ a start word. A sector is one SECTOR packet on each of the eight lanes.
    * - 63:60
      - type: 1 SECTOR, 2 CONFIG
    * - 59:44
-     - sector number (SECTOR only)
+     - sector number (SECTOR only, ignored in a CONFIG header)
    * - 43:8
      - reserved, sent as 0 and ignored
    * - 7:0
-     - record count of the sector, 0 to 128 (SECTOR only): tracks on lanes 0 to 3, clusters on lanes 4 to 7
+     - record count of the sector, 0 to 128 (SECTOR only, ignored in a CONFIG
+       header): tracks on lanes 0 to 3, clusters on lanes 4 to 7
 
 A lane whose sector has n records carries floor((n + 3 - k)/4) of them, where k
 is the lane's place in its group of four (lane mod 4), and its SECTOR packet has
-ceil(3m/4) payload words for m records. A full sector is 25 words on every lane.
+ceil(3m/4) payload words for m records. A header whose count exceeds 128 sets
+its packet's length by the same formula. A full sector is 25 words on every
+lane.
 
 The sender starts the eight packets of a sector together, within two
 ``rx_clk`` cycles of each other, and starts the next sector's packets only
@@ -210,7 +213,8 @@ when back-pressure on the link list has stopped the array.
 A word that arrives while a lane's receive FIFO is full is dropped. The
 packets around it are then misread until the lane's next start word, and the
 sectors affected are lost or linked wrongly. The FIFOs never fill while the
-sender keeps the rules above, whatever ``link_ready`` does.
+sender keeps the rules above, whatever ``link_ready`` does. A pause inside a
+packet breaks these rules.
 
 Configuration packet
 --------------------
@@ -270,8 +274,8 @@ Link list
 
 ``link_data`` is taken by the receiver on a rising edge of ``core_clk`` where
 ``link_valid`` and ``link_ready`` are both 1. While ``link_valid`` is 1 and
-``link_ready`` is 0, ``link_data`` holds its value. ``link_valid`` does not
-depend on ``link_ready`` in the same cycle.
+``link_ready`` is 0, ``link_valid`` stays 1 and ``link_data`` holds its value.
+``link_valid`` does not depend on ``link_ready`` in the same cycle.
 
 Sectors leave in the order they were accepted, and a sector's tracks in index
 order, two a word: word p of a sector holds track 2p in bits 31:0 and track
@@ -341,9 +345,17 @@ sector and is to be ignored.
        emptied and lane words are dropped until the release has reached both
        domains
    * - ``rx_rst_n`` low
-     - the receive FIFOs are emptied and lane words are dropped. A sector that
-       any lane had started to deliver is lost and counted. Sectors already
-       accepted are linked as usual, and the configuration is kept
+     - the receive FIFOs are emptied, lane words are dropped and the
+       configuration is kept. A sector whose last word was taken at least
+       40 ns before the fall is linked as usual. A sector that started at
+       least 10 ns before the fall (its first word taken by then) and whose
+       last word comes after it is lost and counted. A sector that started as
+       early and was taken whole less than 40 ns before the fall is either
+       linked or lost and counted. A sector that starts after the fall is
+       neither linked nor counted. A sector that some lanes hold while the
+       lanes align counts as started. A CONFIG packet whose last word was
+       taken at least 20 ns before the fall applies, and a later one applies
+       whole or not at all. Between these figures the outcome is free
    * - either release
      - each lane discards words up to its first start word, which is taken as
        a header, and the lanes align on one sector as described below
@@ -351,8 +363,9 @@ sector and is to be ignored.
 Lane words are taken from the third rising edge of ``rx_clk`` after the later
 of the two releases (two synchronizer stages). A packet that starts earlier is
 discarded whole, because its later words are not start words.
-``hit_in_valid`` is not taken while the core domain is in reset, and the link
-list offers no word until a sector has been accepted after the release.
+``hit_in_valid`` is taken from the fourth rising edge of ``core_clk`` after
+``core_rst_n`` rises. The link list offers no word until a sector has been
+accepted after the release.
 
 A lane can find its first start word one sector later than the others. This
 happens to lane 0 when the release falls in a CONFIG packet that runs straight

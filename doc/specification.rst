@@ -66,15 +66,18 @@ Data flow
 ---------
 
 Each receive lane has an asynchronous FIFO (Gray-coded pointers, two-stage
-synchronizers). The unpacker parses the lane packets in the core domain,
-writes track words into the track table and cluster words into the cluster
-table as they arrive, passes CONFIG payload words to the configuration
-decoder, and accepts a sector once all eight packets are whole. The sector
-scheduler then loads the sector's tracks into a free register set of the tiles
-over the load bus, streams its clusters through the tile row four a cycle in
-pass 1, divides the column sums that leave tile 7 into refined times, writes
-them back over the clusters' time fields, streams the clusters again in pass
-2, and reads every track's best cluster out of the tiles into the link list.
+synchronizers). The core side reads an entry straight from its ``rx_clk``
+registers, no earlier than two ``core_clk`` edges after the first synchronizer
+stage has taken the write pointer that covers the entry. The unpacker parses
+the lane packets in the core domain, writes track words into the track table
+and cluster words into the cluster table as they arrive, passes CONFIG payload
+words to the configuration decoder, and accepts a sector once all eight
+packets are whole. The sector scheduler then loads the sector's tracks into a
+free register set of the tiles over the load bus, streams its clusters through
+the tile row four a cycle in pass 1, divides the column sums that leave tile 7
+into refined times, writes them back over the clusters' time fields, streams
+the clusters again in pass 2, and reads every track's best cluster out of the
+tiles into the link list.
 
 Storage
 -------

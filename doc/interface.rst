@@ -197,7 +197,13 @@ broken when a start word arrives before its last payload word, or when its
 header has a type other than SECTOR on lanes 1 to 7 or other than SECTOR and
 CONFIG on lane 0. The start word that broke a packet is taken as the next
 header. A packet with a header of the wrong type runs to the lane's next start
-word, and the words up to it are discarded. A chip sees every fourth sector
+word, and the words up to it are discarded. The other lanes go on meanwhile,
+so the sector of that header and every sector decided while the lane discards
+are lost and counted. The lane takes its next start word as a header at once,
+unless the other lanes have already begun a sector under another number (a
+CONFIG header counts as another number). In that case it waits until that
+sector has been lost and counted, and then takes the start word as a header.
+The lanes then align as after a reset (see `Resets`_). A chip sees every fourth sector
 number of its phi region, and the linker never chooses storage by it. The
 sector number is checked, it aligns the lanes after a reset (see `Resets`_),
 and its 14 low bits go out with the sector's links.
@@ -210,9 +216,12 @@ it binds no configuration, and ``lost_sectors`` counts it once. The next
 sector then takes the same buffer and slot. Storage is held this long only
 when back-pressure on the link list has stopped the array.
 
-A word that arrives while a lane's receive FIFO is full is dropped. The
-packets around it are then misread until the lane's next start word, and the
-sectors affected are lost or linked wrongly. The FIFOs never fill while the
+A word that arrives while a lane's receive FIFO is full is dropped. The lane
+then misreads its packets up to its next start word, and the sectors that it
+misreads are lost or linked wrongly. Once it has taken that start word as a
+header, a sector lost on unequal sector numbers starts an alignment as after a
+reset, which brings a lane that is a sector apart back into step. The FIFOs
+never fill while the
 sender keeps the rules above, whatever ``link_ready`` does. A pause inside a
 packet breaks these rules.
 
@@ -375,21 +384,25 @@ release is accepted, a lane whose SECTOR packet carries an older sector number
 than another lane's drops that packet once the lane's next word has arrived,
 and takes that word as its next header. Number a is older than number b when
 (a - b) mod 65536 is 32768 or more. Lane 0 is the reference: the comparison
-waits until lane 0 holds a SECTOR header, and a broken packet or one dropped
-for want of storage takes no part.
-Packets dropped this way are not counted in ``lost_sectors``. Otherwise the
-sector is decided when all eight lanes are done, so a sector whose packets
-arrive together but disagree is lost and counted as usual.
+waits until lane 0 holds a SECTOR header, and a broken packet takes no part.
+A packet dropped for want of storage carries its sector number and takes part.
+Packets dropped this way are not counted in ``lost_sectors``. While the
+numbers differ, the sector waits for the older lanes' next words, for at most
+eight ``core_clk`` cycles once all eight lanes are done. That covers the
+sender's skew of two ``rx_clk`` cycles and the crossing. The sector is then
+decided, so a sector whose packets disagree is lost and counted as usual. The
+same alignment runs after a header of the wrong type and after a sector lost
+on unequal sector numbers, until a sector is accepted.
 
 The alignment takes the sector numbers of the first headers after a release
-as they come, and it relies on the sender's timing rules above (packets of
+(or after the event that started it) as they come, and it relies on the sender's timing rules above (packets of
 one sector within a few ``rx_clk`` cycles of each other, sectors at least
 64 ns apart) to pair each lane's first packet with the others'. A header
 whose sector number is wrong, or a lane whose first packet arrives a whole
 sector apart from the others' in a way those rules exclude, can make the
 lanes drop the right packets as older, or align them on the wrong packet,
-until a sector is accepted. No bench run sends a wrong sector number after a
-release; this is a known weakness, not a tested behaviour.
+until a sector is accepted. No bench run sends a wrong sector number while the
+lanes align; this is a known weakness, not a tested behaviour.
 
 Requests that meet
 ------------------

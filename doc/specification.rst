@@ -227,36 +227,51 @@ Top units
 Unpacker
 ~~~~~~~~
 
-Each lane parser is in one of five states: SYNC (after a reset, discarding
-words up to a start word), HEADER, DATA (payload words remaining), DISCARD
-(after a header of the wrong type, up to the next start word) and DONE
-(waiting for the other lanes). Lane 0 may take a CONFIG packet while it waits
-in DONE, but no SECTOR header. A lane takes a SECTOR header at once. If the
-buffer (track lanes) or slot (cluster lanes) of the next accepted sector is
-still in use, the lane marks its packet broken and reads the payload out
-without writing it, so the sector is lost at the barrier. A buffer counts as
-free in the cycle of its ``sector_drop``, because the lanes can take the next
-header in that cycle, one cycle before the scheduler clears ``buffer_busy``.
-Lane 0 binds the committed configuration to the buffer when it takes the
-header and the buffer is free. Each track bank takes one word a cycle,
-alternating between its two lanes when both have one. A cluster lane writes
-its column when the table grants the port. Once the four track lanes are in
-DONE with whole packets that agree, the unpacker reports the sector for
-loading (``sector_load``). When all eight parsers are in DONE, the sector is
-accepted (``sector_accept``) or lost (``sector_drop`` if it was reported for
-loading), the local count advances on acceptance, and the parsers return to
-HEADER.
+Each lane parser is in one of four states: SYNC (discarding words up to a
+start word), HEADER, DATA (payload words remaining) and DONE (waiting for the
+other lanes). A parser enters SYNC after a reset, and after a header of the
+wrong type with its packet marked broken. In the second case it counts as
+done, so the barrier decides each sector that the other lanes deliver while it
+discards, and each is lost. At its next start word such a parser takes the
+header at once, unless the lanes have already begun a sector and the start
+word is not a SECTOR header with that sector's number. It then waits in DONE
+for the barrier. The number of the begun sector is registered from the first
+SECTOR header taken after each barrier.
 
-After a reset the unpacker is aligning until it accepts a sector. In that
-time each lane that holds a SECTOR header compares its sector number with
-lane 0's (a 16-bit subtraction, the sign giving the order). A lane in DONE
-whose number is older than another lane's, and whose FIFO holds its next word,
-returns to HEADER and drops its packet. The decision is registered, and the
-barrier waits while such a drop is possible, so that the older lanes move
-before the sector is decided. If the dropped packets are track packets that
-were already reported for loading, ``sector_drop`` frees the buffer and the
-register set. Track and cluster words of the new packets overwrite the dropped
-ones in the same buffer and slot, because the local count has not advanced.
+Lane 0 may take a CONFIG packet while it waits in DONE, but no SECTOR header.
+A barrier taken while lane 0 runs such a CONFIG packet clears lane 0's marks,
+so the packet runs on and the next SECTOR header starts clean. A lane takes a
+SECTOR header at once. If the buffer (track lanes) or slot (cluster lanes) of
+the next accepted sector is still in use, the lane marks its packet dropped
+and reads the payload out without writing it, so the sector is lost at the
+barrier. A buffer counts as free in the cycle of its ``sector_drop``, because
+the lanes can take the next header in that cycle, one cycle before the
+scheduler clears ``buffer_busy``. Lane 0 binds the committed configuration to
+the buffer when it takes the header and the buffer is free. Each track bank
+takes one word a cycle, alternating between its two lanes when both have one.
+A cluster lane writes its column when the table grants the port. Once the four
+track lanes are in DONE with whole packets that agree, the unpacker reports
+the sector for loading (``sector_load``). When all eight parsers are done, the
+sector is accepted (``sector_accept``) or lost (``sector_drop`` if it was
+reported for loading), the local count advances on acceptance, and the
+parsers return to HEADER, except a parser that discards.
+
+The unpacker is aligning after a reset, after a header of the wrong type and
+after a sector lost on unequal sector numbers, until it accepts a sector. In
+that time each lane that holds a SECTOR header compares its sector number with
+lane 0's (a 16-bit subtraction, the sign giving the order). A dropped packet
+takes part, and a broken one does not. A lane in DONE whose number is older
+than another lane's, and whose FIFO holds its next word, returns to HEADER and
+drops its packet. The decision is registered. While the numbers differ, the
+barrier waits as long as a done lane's FIFO holds a word, and otherwise for
+``SETTLE_CYCLES`` = 8 cycles once all lanes are done. The older lanes' next
+words arrive within the sender's skew of two ``rx_clk`` cycles (5.12 ns) and a
+cycle of the crossing, so the older lanes move before the sector is decided. A
+lane whose number is wrong ends the wait after those cycles, and the sector is
+lost. If the dropped packets are track packets that were already reported for
+loading, ``sector_drop`` frees the buffer and the register set. Track and
+cluster words of the new packets overwrite the dropped ones in the same buffer
+and slot, because the local count has not advanced.
 
 Scheduling
 ~~~~~~~~~~
@@ -395,12 +410,12 @@ spacing and at the full rate, at 16 phases of ``rx_clk`` 1/16 ns apart, and
    * - ``rx_phase``, each of 16 phases
      - 3 of 8
      - 3 of 8
-   * - ``reset_framing``, lanes realigning after a release
+   * - ``reset_framing`` and ``link_stall``, lanes realigning after a release
      - 4 of 8
      - 4 of 8
-   * - the other eleven runs
+   * - the other ten runs
      - 3 of 8
-     - 4 of 8
+     - 3 or 4 of 8
 
 Reset synchronizers
 ~~~~~~~~~~~~~~~~~~~

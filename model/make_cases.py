@@ -644,19 +644,270 @@ def build_reset_framing(rng, stimulus):
     sectors(10)
 
 
+def changing_config(rng, contents, config):
+    for _ in range(200):
+        update = random_config(rng)
+        if linked_words(*contents, config) != linked_words(*contents, update):
+            return update
+    raise RuntimeError("no configuration found that changes the links")
+
+
+def config_barrier_segment(rng, stimulus, begin):
+    config = random_config(rng)
+    stimulus.config(begin, config)
+    number = rng.randrange(65536)
+    slot = 1
+
+    def sectors(count, config, status=model.MUST):
+        nonlocal slot, number
+        sent = None
+        for _ in range(count):
+            sent = stimulus.sector(slot_line(slot, begin), number, *compact_contents(rng, FULL), status=status)
+            slot += 1
+            number += 1
+        return sent
+
+    # lane 0 breaks sector N and then runs a CONFIG packet over N's barrier, so
+    # that the first sector after it links under the new configuration only if
+    # lane 0 left the barrier with a clean packet
+    def broken_lane0(kind, config):
+        nonlocal slot, number
+        start = slot_line(slot, begin)
+        tracks, clusters = random_contents(rng, 18, 48, config)
+        packets = model.sector_packets(number, tracks, clusters)
+        if kind == "cut":
+            packets[0] = packets[0][:3]
+        else:
+            packets[0][0] = model.header_word(0, number, len(tracks))
+        stimulus.sector(start, number, tracks, clusters, packets, expect=LOST,
+                        skew=(0,) + (2,) * (model.LANES - 1))
+        number += 1
+        following = compact_contents(rng, FULL)
+        update = changing_config(rng, following, config)
+        config_start = start + len(packets[0]) + 1
+        if kind == "open":
+            words = [model.header_word(model.CONFIG)] + update.words()[:3]
+            for offset, word in enumerate(words):
+                stimulus.put(config_start + offset, 0, word)
+            update = config
+        else:
+            stimulus.config(config_start, update)
+        slot += 1
+        stimulus.sector(slot_line(slot, begin), number, *following, status=model.MUST)
+        slot += 1
+        number += 1
+        return update
+
+    sectors(4, config)
+    config = broken_lane0("type", config)
+    sectors(3, config)
+    config = broken_lane0("cut", config)
+    sectors(3, config)
+    config = broken_lane0("open", config)
+    sectors(3, config)
+
+    # link stall until new sectors are dropped, then a dropped sector whose
+    # cluster lanes run on while lane 0 takes three CONFIG packets in a row
+    stalled = []
+    start = slot_line(slot, begin)
+    for index in range(6):
+        tracks, clusters = random_contents(rng, FULL, FULL, config)
+        stalled.append(stimulus.sector(start + index * SECTOR_SPACING, number, tracks, clusters))
+        number += 1
+    stimulus.stall(stalled[0].last_line + READOUT_LINES, 1400)
+    start = stalled[-1].start + SECTOR_SPACING + 4
+    tracks, clusters = random_contents(rng, 20, FULL, config)
+    stalled.append(stimulus.sector(start, number, tracks, clusters,
+                                   skew=(0,) * model.TRACK_LANES + (2,) * model.TRACK_LANES))
+    number += 1
+    following = compact_contents(rng, FULL)
+    line = start + 5
+    for _ in range(3):
+        config = random_config(rng)
+        line = stimulus.config(line, config) + 1
+    config = changing_config(rng, following, config)
+    line = stimulus.config(line, config) + 1
+    mark_stalled(stalled, stalled[0].last_line + READOUT_LINES)
+
+    # the array drains, and the next sector links under the last configuration
+    slot = (stalled[0].last_line + READOUT_LINES + 1400 + 1200 - begin) * 16 // 625 + 1
+    stimulus.sector(slot_line(slot, begin), number, *following, status=model.MUST)
+    number += 1
+    slot += 1
+    sectors(3, config)
+    stimulus.drops_counted = True
+    stimulus.drops_required = True
+
+
+def wrong_type_segment(rng, stimulus, begin):
+    end = stimulus.config(begin, open_config(rng))
+    number = rng.randrange(65536)
+
+    # full rate with no gap, so that the lane with the wrong header finds no
+    # start word before the pause
+    start = end + 3
+    lane = rng.randrange(1, model.LANES)
+    for index in range(30):
+        tracks, clusters = spanned_contents(rng, FULL)
+        if index == 4:
+            packets = model.sector_packets(number, tracks, clusters)
+            packets[lane][0] = model.header_word(0, number, FULL)
+        else:
+            packets = None
+        expect = LOST if index >= 4 else LINK
+        stimulus.sector(start + index * SECTOR_SPACING, number, tracks, clusters, packets, expect=expect)
+        number += 1
+
+    # a pause of 2 us, then sectors 100 ns apart
+    slot = (start + 30 * SECTOR_SPACING + 780 - begin) * 16 // 625 + 1
+    for index in range(12):
+        tracks, clusters = spanned_contents(rng, FULL)
+        stimulus.sector(slot_line(slot + index, begin), number, tracks, clusters, status=model.MUST)
+        number += 1
+
+    # a wrong header on each lane in turn, and last a wrong sector number on
+    # one lane, at the full rate and each followed by a short gap
+    line = slot_line(slot + 12, begin)
+    for fault in list(range(model.LANES)) + ["number"]:
+        for index in range(4):
+            tracks, clusters = spanned_contents(rng, FULL)
+            packets = model.sector_packets(number, tracks, clusters)
+            if index == 1 and fault == "number":
+                wrong = rng.randrange(model.LANES)
+                packets[wrong][0] = model.header_word(model.SECTOR, number + 1, FULL)
+            elif index == 1:
+                packets[fault][0] = model.header_word(0, number, FULL)
+            lost = index >= 1 if fault != "number" else index == 1
+            stimulus.sector(line, number, tracks, clusters, packets, expect=LOST if lost else LINK)
+            line += SECTOR_SPACING
+            number += 1
+        line += 5
+        tracks, clusters = spanned_contents(rng, FULL)
+        stimulus.sector(line, number, tracks, clusters, status=model.MUST)
+        line += SECTOR_SPACING
+        number += 1
+
+
+def stall_reset_segment(rng, stimulus, begin):
+    config = random_config(rng, zero_weights=False)
+    end = stimulus.config(begin, config)
+    number = rng.randrange(65536)
+
+    # full sectors 102.4 ns apart under a link stall, so that storage is held
+    # and every later packet is dropped for want of it
+    start = end + 3
+    spacing = 40
+    sectors = []
+    for index in range(5):
+        tracks, clusters = random_contents(rng, FULL, FULL, config)
+        sectors.append(stimulus.sector(start + index * spacing, number, tracks, clusters))
+        number += 1
+    stall_start = sectors[0].last_line + READOUT_LINES
+
+    # a short sector keeps the rx reset clear of the last whole one
+    line = start + 5 * spacing
+    tracks, clusters = random_contents(rng, 3, 3, config)
+    sectors.append(stimulus.sector(line, number, tracks, clusters))
+    number += 1
+
+    # lanes 3, 5 and 6 start sector N one cycle late and alone take it after
+    # the release, so the other lanes find N+1
+    line += spacing
+    late = tuple(1 if lane in (3, 5, 6) else 0 for lane in range(model.LANES))
+    stimulus.reset(line + 1 - 3 - RESET_LENGTH + 1)
+    tracks, clusters = random_contents(rng, FULL, FULL, config)
+    stimulus.sector(line, number, tracks, clusters, expect=DROP, status=model.NEVER, skew=late)
+    number += 1
+    for index in range(1, 6):
+        tracks, clusters = random_contents(rng, 120, FULL, config)
+        sectors.append(stimulus.sector(line + index * spacing, number, tracks, clusters))
+        number += 1
+    stall_end = sectors[-1].last_line + 200
+    stimulus.stall(stall_start, stall_end - stall_start)
+    mark_stalled(sectors, stall_start)
+
+    # the stall ends and every sector links again
+    slot = (stall_end + 1200 - begin) * 16 // 625 + 1
+    for index in range(10):
+        tracks, clusters = random_contents(rng, *random_counts(rng), config)
+        stimulus.sector(slot_line(slot + index, begin), number, tracks, clusters, status=model.MUST)
+        number += 1
+    stimulus.drops_counted = True
+    stimulus.drops_required = True
+
+
+def lane0_ahead_segment(rng, stimulus, begin):
+    config = random_config(rng)
+    stimulus.config(begin, config)
+    number = rng.randrange(65536)
+    spacing = 40
+    ahead = (0,) + (2,) * (model.LANES - 1)
+
+    def sectors(line, count, status=model.MUST):
+        nonlocal number
+        for _ in range(count):
+            tracks, clusters = random_contents(rng, *random_counts(rng), config)
+            stimulus.sector(line, number, tracks, clusters, status=status)
+            line += spacing
+            number += 1
+        return line
+
+    # lane 0 leads each sector by two cycles, and the release falls between
+    # its start of N and the other lanes', so lane 0 alone finds N+1, whose
+    # lane-0 packet is a header alone
+    def ahead_after(line, core, config_run):
+        nonlocal number, config
+        tracks, clusters = random_contents(rng, 3, 3, config)
+        stimulus.sector(line, number, tracks, clusters, status=model.MAY if core else model.MUST)
+        number += 1
+        line += 2 * spacing
+        if config_run:
+            config = random_config(rng)
+            stimulus.config(line - CONFIG_LENGTH, config)
+            stimulus.reset(line - 4 - RESET_LENGTH, core)
+        else:
+            stimulus.reset(line + 1 - 3 - RESET_LENGTH + 1, core)
+        tracks, clusters = random_contents(rng, FULL, FULL, config)
+        stimulus.sector(line, number, tracks, clusters, expect=DROP, status=model.NEVER,
+                        skew=(0,) * model.LANES if config_run else ahead)
+        number += 1
+        line += spacing
+        _, clusters = random_contents(rng, 0, rng.randint(40, FULL), config)
+        stimulus.sector(line, number, [], clusters, status=model.MUST, skew=ahead)
+        number += 1
+        return line + spacing
+
+    line = sectors(slot_line(1, begin), 10)
+    line = ahead_after(line, core=False, config_run=False)
+    line = sectors(line, 10)
+    line = ahead_after(line, core=False, config_run=True)
+    sectors(line, 10)
+
+
+
+# each segment follows its run after a gap, so the run's own part is unchanged
+SEGMENT_GAP = 400
+
+
+def followed_by(build, segment):
+    def build_both(rng, stimulus):
+        build(rng, stimulus)
+        segment(rng, stimulus, len(stimulus.valid) + SEGMENT_GAP)
+    return build_both
+
 RUNS = {
     "workload": (1101, build_workload, 0),
-    "random": (1102, build_random, 3),
+    "random": (1102, followed_by(build_random, wrong_type_segment), 54),
     "short_after_full": (1103, build_short_after_full, 0),
     "step4": (1104, build_step4, 0),
     "phi_wrap": (1105, build_phi_wrap, 0),
-    "config_after_short": (1106, build_config_after_short, 0),
+    "config_after_short": (1106, followed_by(build_config_after_short, config_barrier_segment), 3),
     "backpressure": (1107, build_backpressure, 0),
     "rx_reset": (1108, lambda rng, stimulus: build_reset(rng, stimulus, core=False), 1),
     "core_reset": (1109, lambda rng, stimulus: build_reset(rng, stimulus, core=True), 0),
-    "link_stall": (1110, build_link_stall, 0),
+    "link_stall": (1110, followed_by(build_link_stall, stall_reset_segment), 0),
     "rx_phase": (1111, build_rx_phase, 0),
-    "reset_framing": (1112, build_reset_framing, 1),
+    "reset_framing": (1112, followed_by(build_reset_framing, lane0_ahead_segment), 1),
 }
 
 

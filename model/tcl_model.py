@@ -24,6 +24,10 @@ PHASE_STEP = 8
 # reached the core when the reset hits, so its outcome is left open
 RESET_MARGIN = 30
 
+# lines that the barrier waits, while the lanes align, for an older lane's next
+# word: the sender's skew of two cycles and one for the crossing
+SETTLE_LINES = 3
+
 MUST = "must"
 MAY = "may"
 NEVER = "never"
@@ -294,15 +298,17 @@ class Lane:
             return self.packet
         return None
 
+    # a lane that discards after a wrong header counts as done with a broken packet
     @property
     def done(self):
-        return self.state == DONE or self.parked is not None
+        return self.state in (DONE, DISCARD) or self.parked is not None
 
-    # a sector number that takes part in the alignment after a reset
+    # a sector number that takes part in the alignment, a packet dropped for want
+    # of storage included
     @property
     def number(self):
         packet = self.sector_packet
-        if packet is None or packet.dropped or self.done and not packet.whole:
+        if packet is None or self.done and not packet.whole:
             return None
         return packet.number
 
@@ -323,8 +329,12 @@ class Receiver:
         self.lost = 0
         self.lost_known = True
         self.aligning = True
+        self.settle_from = None
+        self.pending_number = None
+        self.pending_line = None
         self.previous_valid = 0
         self.taken_from = 0
+        self.line = 0
 
     @property
     def lost_sectors(self):
@@ -349,6 +359,7 @@ class Receiver:
             return
         if line < self.taken_from:
             return
+        self.line = line
 
         for lane in self.lanes:
             if valid >> lane.index & 1:
@@ -367,6 +378,8 @@ class Receiver:
             lane.clear()
         self.staging = []
         self.aligning = True
+        self.settle_from = None
+        self.pending_number = None
 
     def rx_reset(self, line):
         if any(line - RESET_MARGIN < commit < line for commit in self.commit_lines):
@@ -433,12 +446,29 @@ class Receiver:
                 moved = True
         return moved
 
+    def numbers_differ(self):
+        reference = self.lanes[0].number
+        return reference is not None and any(lane.number not in (None, reference)
+                                             for lane in self.lanes[1:])
+
+    # the barrier waits for an older lane's next word, but no longer than the
+    # sender's skew allows
     def realigning(self):
-        reference, newer = self.newer_lanes()
-        if newer is None:
+        if not self.aligning or not self.numbers_differ():
+            self.settle_from = None
             return False
-        mismatch = any(lane.number not in (None, reference) for lane in self.lanes[1:])
-        return mismatch and any(lane.done and lane.pending for lane in self.lanes)
+        if any(lane.done and lane.pending for lane in self.lanes):
+            return True
+        if self.settle_from is None:
+            self.settle_from = self.line
+        return self.line < self.settle_from + SETTLE_LINES
+
+    # a start word after a wrong header opens the sector that the other lanes are
+    # on, unless they began one under another number before this line
+    def owed(self, word):
+        if self.pending_number is None or self.pending_line >= self.line:
+            return False
+        return not (word >> 60 == SECTOR and word >> 44 & 0xFFFF == self.pending_number)
 
     # packets
 
@@ -452,9 +482,11 @@ class Receiver:
         elif lane.state == DISCARD:
             if not start:
                 return
-            lane.state = DONE
-            lane.pending.appendleft((word, start, line))
-            return
+            if self.owed(word):
+                lane.state = DONE
+                lane.pending.appendleft((word, start, line))
+                return
+            lane.state = HEADER
         elif lane.state == DATA:
             if not start:
                 self.payload(lane, word, line)
@@ -471,6 +503,9 @@ class Receiver:
         lane.packet = packet
         if kind == SECTOR:
             packet.number = word >> 44 & 0xFFFF
+            if self.pending_number is None:
+                self.pending_number = packet.number
+                self.pending_line = line
             packet.count = word & 0xFF
             packet.expected = payload_words(lane_share(packet.count, lane.place))
             # a sector without storage is read whole and dropped, and binds no configuration
@@ -488,6 +523,7 @@ class Receiver:
             # a header of the wrong kind: its packet runs to the next start word
             packet.whole = False
             lane.state = DISCARD
+            self.aligning = True
 
     def payload(self, lane, word, line):
         packet = lane.packet
@@ -517,6 +553,7 @@ class Receiver:
 
     def decide(self):
         packets = [lane.parked or lane.packet for lane in self.lanes]
+        differ = self.numbers_differ()
         tracks = packets[:TRACK_LANES]
         clusters = packets[TRACK_LANES:]
         accepted = (all(p.whole and p.kind == SECTOR and not p.dropped for p in packets)
@@ -546,12 +583,18 @@ class Receiver:
             self.aligning = False
         else:
             self.lost += 1
+            self.aligning = self.aligning or differ
         self.sectors.append(sector)
+        self.settle_from = None
+        self.pending_number = None
 
-        # a CONFIG packet taken in DONE runs on to its end
+        # a CONFIG packet taken in DONE runs on to its end, and a lane that
+        # discards goes on to its next start word
         for lane in self.lanes:
             if lane.parked is not None:
                 lane.parked = None
+                continue
+            if lane.state == DISCARD:
                 continue
             lane.state = HEADER
             lane.packet = None

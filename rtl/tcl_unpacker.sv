@@ -51,6 +51,11 @@ module tcl_unpacker
   logic [7:0]  lane_started;
   logic [7:0]  lane_waiting;
   logic [7:0]  lane_take;
+  logic [7:0]  lane_adrift;
+  logic [7:0]  sector_take;
+  logic [15:0] header_number [LANES];
+  logic        pending_valid;
+  logic [15:0] pending_number;
   logic [7:0]  number_valid;
   logic [7:0]  discard;
   logic [7:0]  word_request;
@@ -68,6 +73,9 @@ module tcl_unpacker
     logic [1:0]  state_next;
     logic        broken;
     logic        broken_next;
+    logic        dropped;
+    logic        dropped_next;
+    logic        owed;
     logic        config_packet;
     logic        parked;
     logic        held;
@@ -92,6 +100,11 @@ module tcl_unpacker
     assign head_count = fifo_data[64*lane +: 8];
     assign header_config = CONFIG_LANE && head_type == TYPE_CONFIG;
     assign header_known = head_type == TYPE_SECTOR || header_config;
+    assign header_number[lane] = fifo_data[64*lane + 44 +: 16];
+
+    // a start word after a wrong header opens the sector that the other lanes
+    // are on, unless they have begun one under another number
+    assign owed = pending_valid && !(head_type == TYPE_SECTOR && header_number[lane] == pending_number);
 
     // a lane can take the next header in the cycle of sector_drop, before the scheduler frees
     // the buffer, so a buffer whose sector is being dropped counts as free
@@ -106,16 +119,21 @@ module tcl_unpacker
     assign lane_words = 6'(lane_records - (lane_records >> 2));
     assign lane_empty = head_count <= PLACE;
 
+    // a barrier taken while lane 0 runs a CONFIG packet decides the parked sector
     always_comb begin
       state_next = state;
-      broken_next = broken;
+      broken_next = broken && !(parked && barrier);
+      dropped_next = dropped && !(parked && barrier);
       pop = 1'b0;
       take = 1'b0;
       case (state)
         SYNC: begin
           pop = head_word;
-          if (head_header) begin
-            state_next = broken ? DONE : HEADER;
+          if (head_header && broken && owed) begin
+            state_next = DONE;
+          end else if (head_header) begin
+            broken_next = 1'b0;
+            state_next = HEADER;
           end
         end
         // at the full rate packets follow without a gap, so the header
@@ -131,14 +149,16 @@ module tcl_unpacker
             state_next = lane_empty && !header_config ? DONE : DATA;
             // the lanes have no ready, so a sector whose buffer or slot is still in use is
             // dropped whole: its words are read and discarded, and the barrier counts it lost
-            broken_next = broken || (!header_config && !storage_free);
+            if (!header_config) begin
+              dropped_next = !storage_free;
+            end
           end
         end
         DATA: begin
           if (head_header) begin
-            broken_next = broken | !config_packet;
+            broken_next = broken_next | !config_packet;
             state_next = config_packet && !held ? HEADER : DONE;
-          end else if (head_word && (config_packet || broken || word_grant[lane])) begin
+          end else if (head_word && (config_packet || broken || dropped || word_grant[lane])) begin
             pop = 1'b1;
             if (remaining == 6'd1) begin
               state_next = config_packet && !held ? HEADER : DONE;
@@ -149,6 +169,7 @@ module tcl_unpacker
         DONE: begin
           if (barrier || discard[lane]) begin
             broken_next = 1'b0;
+            dropped_next = 1'b0;
             state_next = HEADER;
           end else if (fifo_valid[lane] && header_config) begin
             pop = 1'b1;
@@ -163,9 +184,11 @@ module tcl_unpacker
       if (!core_rst_n || !rx_rst_n) begin
         state <= SYNC;
         broken <= 1'b0;
+        dropped <= 1'b0;
       end else begin
         state <= state_next;
         broken <= broken_next;
+        dropped <= dropped_next;
       end
     end
 
@@ -182,20 +205,23 @@ module tcl_unpacker
     // sector fields, which a CONFIG header leaves alone
     always_ff @(posedge clk) begin
       if (take && !header_config) begin
-        sector_number[lane] <= fifo_data[64*lane + 44 +: 16];
+        sector_number[lane] <= header_number[lane];
         record_count[lane] <= head_count;
       end
     end
 
     assign fifo_pop[lane] = pop;
-    assign word_request[lane] = state == DATA && head_word && !config_packet && !broken;
-    assign lane_done[lane] = state == DONE || parked;
-    assign lane_broken[lane] = broken;
-    assign lane_started[lane] = (state == DATA && !config_packet) || lane_done[lane] || broken;
+    assign word_request[lane] = state == DATA && head_word && !config_packet && !broken && !dropped;
+    assign lane_done[lane] = state == DONE || parked || (state == SYNC && broken);
+    assign lane_broken[lane] = broken || dropped;
+    assign lane_started[lane] = (state == DATA && !config_packet) || lane_done[lane] || broken || dropped;
     assign lane_waiting[lane] = state == DONE;
     assign lane_take[lane] = take;
+    assign lane_adrift[lane] = state == HEADER && fifo_valid[lane] && !header_known;
+    assign sector_take[lane] = take && !header_config;
 
-    // a packet that the next start word is about to break has no number
+    // a packet that the next start word is about to break has no number. a
+    // packet dropped for want of storage keeps its number for the alignment
     assign number_valid[lane] = !broken && (lane_done[lane] || (state == DATA && !config_packet && !head_header));
     assign held = parked && !barrier;
 
@@ -307,14 +333,20 @@ module tcl_unpacker
     assign number_match[lane] = sector_number[lane] == sector_number[0];
   end
 
-  // lane alignment after a reset. a lane can sync one sector later than the
-  // rest, so until a sector is accepted the lanes holding the older number drop
-  // their packets once their next word is in, and the barrier waits for that
+  // lane alignment after a reset, a wrong header or a sector lost on unequal
+  // numbers. a lane can sync one sector later than the rest, so until a sector
+  // is accepted the lanes holding the older number drop their packets once
+  // their next word is in. the barrier waits for that word as long as the
+  // sender's skew and the crossing can delay it, then decides the sector
+  localparam int SETTLE_CYCLES = 8;
+
   logic                   aligning;
   logic [LANES-1:1]       number_newer;
   logic [LANES-1:1]       number_older;
   logic [7:0]             lane_older;
+  logic                   numbers_differ;
   logic                   realigning;
+  logic [3:0]             settle;
   logic                   track_discard;
 
   for (genvar lane = 1; lane < LANES; lane++) begin : g_number_order
@@ -328,8 +360,9 @@ module tcl_unpacker
   end
 
   assign lane_older[0] = number_valid[0] && (|number_newer);
-  assign realigning = aligning && number_valid[0] && (|(number_valid[LANES-1:1] & ~number_match))
-                      && (|(lane_done & fifo_valid));
+  assign numbers_differ = number_valid[0] && (|(number_valid[LANES-1:1] & ~number_match));
+  assign realigning = aligning && numbers_differ
+                      && ((|(lane_done & fifo_valid)) || settle != 4'(SETTLE_CYCLES));
   assign track_discard = |(discard[TRACK_LANES-1:0] & lane_waiting[TRACK_LANES-1:0]);
 
   // the flags act a cycle later, so none is set from numbers that a header taken now replaces
@@ -337,9 +370,41 @@ module tcl_unpacker
     if (!core_rst_n || !rx_rst_n) begin
       aligning <= 1'b1;
       discard <= '0;
+      settle <= '0;
     end else begin
-      aligning <= aligning && !(barrier && accept);
+      aligning <= (aligning && !(barrier && accept)) || (|lane_adrift) || (barrier && numbers_differ);
       discard <= {LANES{aligning && !(|lane_take)}} & lane_older & lane_waiting & fifo_valid;
+      if (!(aligning && numbers_differ && (&lane_done))) begin
+        settle <= '0;
+      end else if (settle != 4'(SETTLE_CYCLES)) begin
+        settle <= settle + 4'd1;
+      end
+    end
+  end
+
+  // number of the sector that the lanes have begun since the last barrier
+  logic [15:0] first_number;
+
+  always_comb begin
+    first_number = header_number[0];
+    for (int lane = LANES - 1; lane >= 0; lane--) begin
+      if (sector_take[lane]) begin
+        first_number = header_number[lane];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n || !rx_rst_n) begin
+      pending_valid <= 1'b0;
+    end else begin
+      pending_valid <= (pending_valid || (|sector_take)) && !barrier;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!pending_valid) begin
+      pending_number <= first_number;
     end
   end
 

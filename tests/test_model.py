@@ -543,19 +543,19 @@ def test_late_lane_after_release_realigns():
         assert receiver.lost_sectors == 0
 
 
-def test_packet_without_storage_takes_no_part_in_alignment():
+def test_packet_without_storage_takes_part_in_alignment():
     stim = stimulus()
     stim.config(10, OPEN)
     stim.reset(93)
-    stim.sector(100, 7, *spanned(128, 7), expect=make_cases.LOST, skew=[2] * 5 + [0] + [2] * 2)
-    stim.sector(140, 8, *spanned(128, 8), expect=make_cases.DROP)
+    stim.sector(100, 7, *spanned(128, 7), expect=make_cases.DROP, skew=[2] * 5 + [0] + [2] * 2)
+    stim.sector(140, 8, *spanned(128, 8))
     stim.sector(180, 9, *spanned(128, 9))
     stim.finish()
     busy = lambda line, lane, local_index: lane == 0 and line == 102
     receiver = model.run_lines(stim.lines(), busy)
-    assert [(s.number, s.status) for s in receiver.sectors] == [(7, model.NEVER), (9, model.MUST)]
-    assert receiver.sectors[1].clusters == spanned(128, 9)[1]
-    assert receiver.lost_sectors == 1
+    assert [(s.number, s.status) for s in receiver.sectors] == [(8, model.MUST), (9, model.MUST)]
+    assert receiver.sectors[0].clusters == spanned(128, 8)[1]
+    assert receiver.lost_sectors == 0
 
 
 def test_numbers_compared_across_the_wrap():
@@ -655,16 +655,24 @@ def test_run_contents(cases):
     for name in ("rx_reset", "core_reset"):
         assert cases[name].statuses.count(model.NEVER) == 2
     framing = cases["reset_framing"]
-    assert framing.statuses.count(model.NEVER) == 6
+    assert framing.statuses.count(model.NEVER) == 8
     assert framing.receiver.lost_sectors == 1
+    assert framing.statuses[-11:] == [model.MUST] * 11
+
+    # a wrong header at the full rate loses its sector and every one up to the pause
+    assert cases["random"].receiver.lost_sectors == 54
+    assert cases["random"].statuses[-1] == model.MUST
+    assert cases["random"].statuses.count(model.NEVER) == 54
+    assert cases["config_after_short"].receiver.lost_sectors == 3
+    assert cases["config_after_short"].statuses[-4:] == [model.MUST] * 4
 
 
 def test_stall_and_phase_runs(cases):
     stalled = cases["link_stall"]
-    assert [end - start + 1 for start, end in stalled.stimulus.stalls] == [117, 273, 157]
+    assert [end - start + 1 for start, end in stalled.stimulus.stalls] == [117, 273, 157, 589]
     assert stalled.stimulus.drops_counted and stalled.stimulus.drops_required
     assert stalled.statuses.count(model.MAY) > 20
-    assert stalled.statuses[-4:] == [model.MUST] * 4
+    assert stalled.statuses[-10:] == [model.MUST] * 10
     assert not any(s.timed for s in stalled.stimulus.sent if s.droppable)
 
     phase = cases["rx_phase"]
@@ -673,3 +681,60 @@ def test_stall_and_phase_runs(cases):
     counts = [(s.track_count, s.cluster_count) for s in phase.receiver.sectors[:5]]
     assert counts == [(32, 128), (128, 128), (32, 128), (128, 128), (128, 128)]
     assert all(s.status == model.MUST for s in phase.receiver.sectors)
+
+
+# receive faults whose outcome the interface defines
+
+def test_wrong_header_at_full_rate_loses_sectors_up_to_the_pause():
+    stim = stimulus()
+    stim.config(10, OPEN)
+    for index in range(6):
+        tracks, clusters = spanned(128, 20 + index)
+        packets = model.sector_packets(30 + index, tracks, clusters)
+        if index == 1:
+            packets[3][0] = model.header_word(0, 31, 128)
+        stim.sector(20 + 25 * index, 30 + index, tracks, clusters, packets,
+                    expect=make_cases.LINK if index == 0 else make_cases.LOST)
+    stim.sector(400, 36, *spanned(128, 26))
+    stim.sector(440, 37, *spanned(128, 27))
+    receiver = receive(stim)
+    assert [s.status for s in receiver.sectors] == [model.MUST] + [model.NEVER] * 5 + [model.MUST] * 2
+    assert [s.number for s in receiver.sectors[-2:]] == [36, 37]
+    assert receiver.lost_sectors == 5
+    assert receiver.sectors[-1].clusters == spanned(128, 27)[1]
+
+
+def test_config_after_wrong_lane0_header_waits_for_the_barrier():
+    update = config_with(eta=5, phi=5)
+    for kind in ("type", "cut"):
+        stim = stimulus()
+        stim.config(10, OPEN)
+        tracks, clusters = spanned(18, 3)[0], spanned(48, 3)[1]
+        packets = model.sector_packets(5, tracks, clusters)
+        if kind == "type":
+            packets[0][0] = model.header_word(0, 5, 18)
+        else:
+            packets[0] = packets[0][:3]
+        stim.sector(100, 5, tracks, clusters, packets, expect=make_cases.LOST, skew=[0] + [2] * 7)
+        stim.config(106, update)
+        stim.sector(125, 6, *spanned(128, 6))
+        receiver = receive(stim)
+        assert [s.status for s in receiver.sectors] == [model.NEVER, model.MUST]
+        assert receiver.sectors[1].number == 6
+        assert receiver.sectors[1].config == update
+        assert receiver.lost_sectors == 1
+
+
+def test_lane0_ahead_after_release_waits_for_older_lanes():
+    stim = stimulus()
+    stim.config(10, OPEN)
+    stim.reset(93)
+    ahead = [0] + [2] * 7
+    stim.sector(100, 7, *spanned(128, 7), expect=make_cases.DROP, skew=ahead)
+    clusters = spanned(64, 8)[1]
+    stim.sector(140, 8, [], clusters, skew=ahead)
+    stim.sector(180, 9, *spanned(128, 9), skew=ahead)
+    receiver = receive(stim)
+    assert [(s.number, s.status) for s in receiver.sectors] == [(8, model.MUST), (9, model.MUST)]
+    assert receiver.sectors[0].clusters == clusters
+    assert receiver.lost_sectors == 0

@@ -881,7 +881,22 @@ def lane0_ahead_segment(rng, stimulus, begin):
     line = ahead_after(line, core=False, config_run=False)
     line = sectors(line, 10)
     line = ahead_after(line, core=False, config_run=True)
-    sectors(line, 10)
+    line = sectors(line, 10)
+
+    # a wrong sector number on one lane of the first sector after a release:
+    # no older lane's next word comes, so the wait ends and the sector is lost
+    tracks, clusters = random_contents(rng, 3, 3, config)
+    stimulus.sector(line, number, tracks, clusters, status=model.MUST)
+    number += 1
+    line += 2 * spacing
+    stimulus.reset(line - 4 - RESET_LENGTH)
+    tracks, clusters = random_contents(rng, FULL, FULL, config)
+    packets = model.sector_packets(number, tracks, clusters)
+    wrong = rng.randrange(model.LANES)
+    packets[wrong][0] = model.header_word(model.SECTOR, number + rng.choice((-1, 1)), FULL)
+    stimulus.sector(line, number, tracks, clusters, packets, expect=LOST)
+    number += 1
+    sectors(line + spacing, 5)
 
 
 
@@ -907,7 +922,7 @@ RUNS = {
     "core_reset": (1109, lambda rng, stimulus: build_reset(rng, stimulus, core=True), 0),
     "link_stall": (1110, followed_by(build_link_stall, stall_reset_segment), 0),
     "rx_phase": (1111, build_rx_phase, 0),
-    "reset_framing": (1112, followed_by(build_reset_framing, lane0_ahead_segment), 1),
+    "reset_framing": (1112, followed_by(build_reset_framing, lane0_ahead_segment), 2),
 }
 
 

@@ -1236,6 +1236,18 @@ Commits name the tree that the run used.
      - ---
      - ---
      - :doc:`top_r5`
+   * - bench-8
+     - top
+     - RTL bench, coverage and mutants with the receive lane mends, and the
+       bench on release 1.0's unpacker
+     - ---
+     - ---
+     - ---
+     - ---
+     - ---
+     - ---
+     - ---
+     - :doc:`receive_faults`
 
 First synthesis and the column count are recorded in :doc:`first_synthesis`,
 the cells of each unit in :doc:`unit_cells`,

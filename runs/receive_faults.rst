@@ -76,9 +76,10 @@ on a copy with the unpacker of 2ba0f5d, both with the new cases:
      - pass, every sector after the stall linked
    * - ``reset_framing``: lane 0 a sector ahead after an rx release, with a
        header-only packet, and the same after a release inside a CONFIG
-       packet
+       packet; a wrong sector number on one lane of the first sector after a
+       release, whose wait ends after ``SETTLE_CYCLES``
      - ``BENCH FAIL link word ... names sector 0f3e, expected sector 119``
-     - pass
+     - pass, ``lost_sectors`` 2 (1 of the run's own, 1 for the number)
 
 With the mended unpacker every run passes, with the worst latency at 193
 cycles and the sector spacing at 64.00 cycles. The bench has twelve runs, the
@@ -96,7 +97,12 @@ wrong header on one lane only, but three mutants of the new logic survived:
 held at 1, and ``lane_adrift`` taken in every state, which keeps the
 alignment on. The wrong header on each lane in turn catches the first two, and
 the wrong sector number at the full rate, lost and counted only while the
-lanes are aligned, catches the third; the bench passes without a mutant.
+lanes are aligned, catches the third; the bench passes without a mutant. The checks then passed
+with 30 of 30 mutants caught and 19 of 20 in control logic, the survivor being
+the ``config_stage`` mutant that ``runs/mutants.rst`` explains, and with 100%
+of lines and 327 of 328 branches covered. The branch left out was the end of
+the alignment wait, which only a lane with a wrong number reaches, so the
+wrong number after a release was added to ``reset_framing``.
 
 The model's tests gained one case for each of the second, third and fourth
 faults, which fail on the model before the mends; the first fault was not in

@@ -655,9 +655,9 @@ def test_run_contents(cases):
     for name in ("rx_reset", "core_reset"):
         assert cases[name].statuses.count(model.NEVER) == 2
     framing = cases["reset_framing"]
-    assert framing.statuses.count(model.NEVER) == 8
-    assert framing.receiver.lost_sectors == 1
-    assert framing.statuses[-11:] == [model.MUST] * 11
+    assert framing.statuses.count(model.NEVER) == 9
+    assert framing.receiver.lost_sectors == 2
+    assert framing.statuses[-5:] == [model.MUST] * 5
 
     # a wrong header at the full rate loses its sector and every one up to the pause
     assert cases["random"].receiver.lost_sectors == 54

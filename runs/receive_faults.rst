@@ -102,7 +102,8 @@ with 30 of 30 mutants caught and 19 of 20 in control logic, the survivor being
 the ``config_stage`` mutant that ``runs/mutants.rst`` explains, and with 100%
 of lines and 327 of 328 branches covered. The branch left out was the end of
 the alignment wait, which only a lane with a wrong number reaches, so the
-wrong number after a release was added to ``reset_framing``.
+wrong number after a release was added to ``reset_framing``. Every branch is
+then covered (328 of 328).
 
 The model's tests gained one case for each of the second, third and fourth
 faults, which fail on the model before the mends; the first fault was not in

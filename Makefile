@@ -7,7 +7,7 @@ CI_JOBS := 6
 .PHONY: signoff-tile signoff-top top-layout flat-timing-serial
 .PHONY: all test test-model test-function test-fifo test-flow test-early test-floorplan cases place tile-place top-place layout signoff views
 .PHONY: own-checks check-scan check-scan-tile check-scan-top check-reset check-reset-tile check-reset-top
-.PHONY: check-vt check-vt-tile check-vt-top check-floorplan unit-cells
+.PHONY: check-vt check-vt-tile check-vt-top check-floorplan check-floorplan-tile check-floorplan-top check-floorplan-faults unit-cells
 
 all: place
 
@@ -176,7 +176,19 @@ check-vt-tile:
 check-vt-top:
 	openroad -no_splash -python -exit scripts/check_vt.py $(TOP_DB)
 
+check-floorplan: check-floorplan-tile check-floorplan-top
+
 # utilization is judged after placement and its repair, before the tree
-check-floorplan:
+check-floorplan-tile:
 	openroad -no_splash -python -exit scripts/check_floorplan.py tcl_tile build/tcl_tile/place.odb --utilization 50.5 53.5 --aspect 1.4 1.6
 	openroad -no_splash -python -exit scripts/check_floorplan.py tcl_tile $(TILE_DB) --aspect 1.4 1.6
+
+check-floorplan-top:
+	openroad -no_splash -python -exit scripts/check_floorplan.py tcl_top $(TOP_DB)
+
+# bad copies of the top's database, each of which the top's floorplan check
+# must refuse with its own message (a tile off the row, a wide channel, a cell
+# in a channel, a lane or link pin on the wrong edge, a signal wire on M8)
+FAULT_OUT ?= build/floorplan_faults
+check-floorplan-faults:
+	python3 scripts/floorplan_faults.py $(TOP_DB) --out $(FAULT_OUT)

@@ -441,6 +441,11 @@ chain c mod 2 of tile floor(c/2) and then through a share of the top's own core
 registers. Chains 16 to 23 are on ``rx_clk``, one for each receive lane. Until
 insertion, ``scan_out`` is 0.
 
+``scan_en`` must change at least 1 ns after a rising edge of either clock, and
+at least one shift period (10 ns) before the first edge that must see the new
+value. Sign-off times it to every scan flop, clock gate and tile in a mode of
+its own (``scan_enable``) against that bound.
+
 Tile ports
 ----------
 

@@ -2,7 +2,7 @@ Own checks
 ==========
 
 The sign-off command does not shift the scan chains, look for unknown control
-outputs after reset, count threshold flavours or hold the tile to its
+outputs after reset, count threshold flavours or hold either level to its
 floorplan targets, so the project checks these itself. Each check reads a
 database, ``build/<design>/final.odb`` unless ``TILE_DB`` or ``TOP_DB`` names
 another, and exits with 1 when a rule is broken or when it cannot run: a
@@ -31,7 +31,10 @@ failure.
      - ``scripts/check_floorplan.py``
      - the tile's cells fill 50% to 56% of its core and its die is 1.4 to 1.6
        times as tall as it is wide, besides the floorplan rules of
-       ``make test-floorplan``
+       ``make test-floorplan``; the top's eight tiles lie in one row along
+       the north edge with channels of at most 10 um and no cell under them,
+       the receive lanes on the south edge, the link list on the east edge,
+       and M8 and M9 carry supply only
 
 Scan chains
 -----------
@@ -227,6 +230,21 @@ Each check that the project writes was run once on an input made to fail it.
    * - ``scripts/check_floorplan.py`` with the windows
      - placed tile with its die made square
      - exit 1, "die aspect is 1.000, expected 1.4 to 1.6"
+   * - ``scripts/check_floorplan.py``, the top
+     - placed top of commit 2628199 as it stood (the check's first version)
+     - exit 1, seven channels of 7.776 and 8.208 um against the setting's
+       7.992 um (tiles snapped to the 0.432 um grid) and a port buffer beside
+       tile 0 taken for a cell in the tile row; the check now allows the grid
+       step and the rows beside the row's ends, and the same top passes
+   * - ``scripts/floorplan_faults.py`` (``make check-floorplan-faults``)
+     - six bad copies of the same placed top: tile 3 moved 20 um south,
+       tile 7 moved 3 um east, a cell moved into a channel,
+       ``rx_lane_valid[0]`` on the east edge, ``link_ready`` on the west
+       edge, an M8 wire on ``link_ready``
+     - each refused with its own message ("not on the row along the north
+       edge", "channel ... is 10.776 um", "lies under the tile row or in its
+       channels", two "is on the ... edge, the floorplan puts it ...",
+       "routed above M7"); exit 0
    * - ``scripts/check_scan.py``
      - tile netlist with the scan input of one flop tied to 0
      - exit 1, "chain 1: pattern never out"

@@ -129,14 +129,21 @@ if "tile_row_y" in settings:
     for tile in tiles:
         if tile.getBBox().yMax() != core.yMax() or tile.getBBox().yMin() != tiles[0].getBBox().yMin():
             fail(f"tile {tile.getName()} is not on the row along the north edge of the core")
+    # each tile is snapped to the 0.432 um grid of sites and M3 and M5 tracks,
+    # so the channels alternate about the setting (7.776 and 8.208 um for 7.992)
     for west, east in zip(tiles, tiles[1:]):
         channel = microns(east.getBBox().xMin() - west.getBBox().xMax())
-        if abs(channel - float(settings["tile_channel"])) > 0.001 or channel > 10.0:
-            fail(f"channel between {west.getName()} and {east.getName()} is {channel:.3f} um")
-    band = tiles[0].getBBox().yMin() - int(float(settings["tile_halo"]) * dbu)
+        if abs(channel - float(settings["tile_channel"])) >= 0.432 or channel > 10.0:
+            fail(f"channel between {west.getName()} and {east.getName()} is {channel:.3f} um, "
+                 f"at most 10 um and within 0.432 um of {settings['tile_channel']} allowed")
+    # the margins beside tile 0 and tile 7 keep rows for the through-bus port buffers
+    tile_halo = int(float(settings["tile_halo"]) * dbu)
+    band = tiles[0].getBBox().yMin() - tile_halo
+    row_west, row_east = tiles[0].getBBox().xMin() - tile_halo, tiles[-1].getBBox().xMax() + tile_halo
     for inst in cells:
-        if inst.getBBox().yMax() > band:
-            fail(f"cell {inst.getName()} lies in the tile row or its channels")
+        box = inst.getBBox()
+        if box.yMax() > band and box.xMax() > row_west and box.xMin() < row_east:
+            fail(f"cell {inst.getName()} lies under the tile row or in its channels")
             break
 
 # placement and keep-outs
@@ -207,6 +214,16 @@ for term in block.getBTerms():
             fail(f"port {name} overlaps a supply strap on {layer}")
             break
 
+# the receive lanes and the link list, whatever the pin rules say
+if "tile_row_y" in settings:
+    for prefix, wanted_side in (("rx_lane_", "south"), ("link_", "east")):
+        named = [name for name in pin_boxes if name.startswith(prefix)]
+        if not named:
+            fail(f"no {prefix}* port has a pin")
+        for name in named:
+            if edge_of(pin_boxes[name]) != wanted_side:
+                fail(f"port {name} is on the {edge_of(pin_boxes[name])} edge, the floorplan puts it {wanted_side}")
+
 # west and east pins face each other
 if settings.get("facing") == "1":
     for name, box in pin_boxes.items():
@@ -242,6 +259,30 @@ for term in block.getBTerms():
         if layers != {settings["supply_pin_layer"]}:
             fail(f"supply port {term.getName()} has pins on {' '.join(sorted(layers))}, "
                  f"expected {settings['supply_pin_layer']}")
+
+# signal wires as routed
+wire_steps = (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT, odb.dbWireDecoder.VWIRE)
+high_nets = {}
+for net in block.getNets():
+    if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
+        continue
+    decoder = odb.dbWireDecoder()
+    decoder.begin(net.getWire())
+    while (opcode := decoder.next()) != odb.dbWireDecoder.END_DECODE:
+        if opcode == odb.dbWireDecoder.TECH_VIA:
+            layer = decoder.getTechVia().getTopLayer()
+        elif opcode == odb.dbWireDecoder.VIA:
+            layer = decoder.getVia().getTopLayer()
+        elif opcode in wire_steps:
+            layer = decoder.getLayer()
+        else:
+            continue
+        if layer_number(layer.getName()) > layer_number(settings["top_signal_layer"]):
+            high_nets[net.getName()] = layer.getName()
+            break
+if high_nets:
+    name, layer = next(iter(high_nets.items()))
+    fail(f"{len(high_nets)} signal nets are routed above {settings['top_signal_layer']}, first {name} on {layer}")
 
 
 # scan chains

@@ -14,6 +14,19 @@ sdc = ["constraints/tcl_tile_func.sdc"]
 name = "shift"
 sdc = ["constraints/tcl_tile_shift.sdc"]
 
+# the shift SDC with scan_en free and bounded to its loads
+[[mode]]
+name = "scan_enable"
+sdc = ["constraints/tcl_tile_shift.sdc", "constraints/tcl_tile_scan_enable.sdc"]
+
+# the locked limits name the shift clock for the shift mode alone, and the
+# scan_enable mode runs the same clock
+[[timing.clock]]
+name = "core_clk"
+modes = ["scan_enable"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
 [[macro]]
 name = "fakeram7_128x64"
 model = ["rtl/macro/fakeram7_128x64.sv"]
@@ -72,32 +85,32 @@ output_ns = [-0.02, 0.55]
 # east minimums stay; the maximums are the 2 ns of the shift cycle
 [[timing.port]]
 name = "clu_in_*"
-modes = ["shift"]
+modes = ["shift", "scan_enable"]
 input_ns = [0.01, 2.0]
 
 [[timing.port]]
 name = "sum_in_*"
-modes = ["shift"]
+modes = ["shift", "scan_enable"]
 input_ns = [0.01, 2.0]
 
 [[timing.port]]
 name = "hit_in_*"
-modes = ["shift"]
+modes = ["shift", "scan_enable"]
 input_ns = [0.01, 2.0]
 
 [[timing.port]]
 name = "clu_out_*"
-modes = ["shift"]
+modes = ["shift", "scan_enable"]
 output_ns = [-0.02, 2.0]
 
 [[timing.port]]
 name = "sum_out_*"
-modes = ["shift"]
+modes = ["shift", "scan_enable"]
 output_ns = [-0.02, 2.0]
 
 [[timing.port]]
 name = "hit_out_*"
-modes = ["shift"]
+modes = ["shift", "scan_enable"]
 output_ns = [-0.02, 2.0]
 
 [[timing.port]]
@@ -129,6 +142,6 @@ input_ns = [0.0, 0.45]
 
 [[timing.port]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "scan_enable"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]

@@ -15,6 +15,19 @@ sdc = ["constraints/tcl_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/tcl_top_shift.sdc"]
 
+# the shift SDC with scan_en free and bounded to its loads
+[[mode]]
+name = "scan_enable"
+sdc = ["constraints/tcl_top_shift.sdc", "constraints/tcl_top_scan_enable.sdc"]
+
+# the locked limits name the shift clocks for the shift mode alone, and the
+# scan_enable mode runs the same clocks
+[[timing.clock]]
+name = "*"
+modes = ["scan_enable"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
 [[macro]]
 name = "fakeram7_128x64"
 model = ["rtl/macro/fakeram7_128x64.sv"]
@@ -77,6 +90,6 @@ output_ns = [0.0, 0.4]
 
 [[timing.port]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "scan_enable"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]

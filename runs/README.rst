@@ -1236,6 +1236,39 @@ Commits name the tree that the run used.
      - ---
      - ---
      - :doc:`top_r5`
+   * - tile-r7
+     - tile
+     - the tile's flow in an empty build folder on the replacement machine (2628199): the final figures of tile-r4 and tile-r6, 80 minutes
+     - +16.3
+     - 0
+     - +1.6
+     - 0
+     - 0
+     - ---
+     - ---
+     - :doc:`mended_layout`
+   * - tile-s10
+     - tile
+     - recorded sign-off run on tile-r7 with the scan_enable mode: SIGNOFF PASS, 27 checks; scan_en reaches its 8,158 loads within 1.89 ns at SS (10 ns allowed); runs/signoff.csv takes the mode's figures
+     - +16.3
+     - 0
+     - +2.0
+     - 0
+     - 0
+     - ---
+     - 9,725
+     - :doc:`mended_layout`
+   * - top-r11
+     - top
+     - the mended top's layout to its detailed route (45,169 cells after synthesis): -10.1 ps and 1,042 hold buffers after the tree, -14.3 ps with no overflow at global route, 0 markers after routing
+     - -14.3 (global route)
+     - -71.0
+     - -13.7
+     - 0
+     - 0
+     - 45,169 (synthesis)
+     - ---
+     - :doc:`mended_layout`
    * - bench-8
      - top
      - RTL bench, coverage and mutants with the receive lane mends, and the

@@ -7,14 +7,15 @@ tcl_tile,cell_area_um2,9725.34
 tcl_tile,core_area_um2,17741.6
 tcl_tile,die_area_um2,18333.9
 tcl_tile,die_aspect,1.49902
-tcl_tile,excepted_endpoints,0
-tcl_tile,exceptions,2
+tcl_tile,excepted_endpoints,8158
+tcl_tile,exceptions,3
 tcl_tile,hold_slack_ns,0.002014
+tcl_tile,max_delays_ns,10
 tcl_tile,period_ns,1
 tcl_tile,power_mw,21.0091
 tcl_tile,setup_slack_ns,0.016279
 tcl_tile,synth_cells,69287
-tcl_tile,timed_endpoints,31892
+tcl_tile,timed_endpoints,55996
 tcl_tile,wire_length_um,439584
 tcl_top,bench_full_end_ns,2632
 tcl_top,bench_full_start_ns,393

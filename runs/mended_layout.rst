@@ -1,0 +1,96 @@
+Layout of the mended top (rel-3, begun)
+=======================================
+
+The unpacker's mends (``runs/receive_faults.rst``) change the top's RTL, so
+the top is laid out again from synthesis. The build folder of rel-2 did not
+survive the machine's replacement, and both levels were built again from an
+empty build folder at commit 2628199 (flow files and RTL as at c5b1b02), the
+flow at twelve threads. The tile's RTL and flow are unchanged.
+
+The tile (tile-r7, tile-s10)
+----------------------------
+
+``make -C flow tile-final tile-views`` (16:47 to 18:07 UTC on 2026-12-26,
+80 minutes, beside the bench and mutant runs of the unpacker) gave the final
+summary of tile-r4 and tile-r6 again: setup +16.3 ps, hold +1.6 ps in the
+flow's extraction, with the ECO plan's report reading as tile-r4's (before:
+setup +17.5 ps, hold -6.1 ps, ten slew violators; the split of net9167 and the
+hold buffers; after: +16.3 ps, +1.6 ps, none). Stage times (seconds): synthesis 72, global placement 303, tree
+193, global route 801, detailed route 1,521, ECO plan 134, ECO route 997,
+ECO check 146, final 138, views 128, 107 and 98.
+
+tile-s10 (``make signoff-tile``, three jobs, beside the top's layout) ends in
+SIGNOFF PASS with 27 checks passed, the first tile run with the
+``scan_enable`` mode. Its figures in ``runs/signoff.csv`` equal tile-s9's
+(setup +16.3 ps, hold +2.0 ps, 21.01 mW) except those that the mode adds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tile-s9
+     - tile-s10
+   * - exceptions
+     - 2
+     - 3
+   * - excepted endpoints
+     - 0
+     - 8,158
+   * - timed endpoints
+     - 31,892
+     - 55,996
+   * - longest ``set_max_delay``
+     - none
+     - 10 ns
+
+The 8,158 excepted endpoints are the scan enables of the tile's 7,117 scan
+flops and 1,041 clock gates. The latest of them is reached 1.89 ns after the
+port at SS (slack 8.06 ns against the 10 ns bound, ``timing/scan_enable/SS/
+setup.rpt``, path group ``scan_en``), 1.45 ns at TT and 1.21 ns at FF. The
+run took 88 minutes, most of it in the timing audits of the three modes.
+
+The top to its route (top-r11)
+------------------------------
+
+``make -C flow top-gds top-final`` began at 18:08 UTC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-r11
+     - top-r10 (rel-2)
+   * - cells after synthesis
+     - 45,169
+     - 45,124
+   * - after the tree: WNS, hold buffers
+     - -10.1 ps, 1,042
+     - -25.4 ps, 840
+   * - register tree at SS: earliest, mean, latest arrival
+     - 561.4, 583.9, 653.6 ps
+     - 567.9, 591.5, 646.5 ps
+   * - tile clock pins: arrival, skew between tiles
+     - 301.3 to 303.5 ps, 2.3 ps
+     - 301.0 to 303.8 ps, 2.8 ps
+   * - after global route: WNS, hold WNS, hold buffers, overflow
+     - -14.3 ps, -13.7 ps, 1,377, 0
+     - -15.6 ps, ---, 1,268, 0
+   * - detailed route: markers, antenna violations, time
+     - 0, 0, 3,690 s
+     - 0, 0, 3,182 s
+
+Stage times (seconds): synthesis 41, global placement 452, scan stitching 58,
+detailed placement 356, tree 1,364, global route 1,788, detailed route 3,690.
+The ECO round (threshold swaps, hold and slew repair with a whole reroute,
+the plan, the clock-pin stage) began at 20:18. The stage that the layout
+reached when this record was last written is named in the README.
+
+CI
+--
+
+``.ci/run`` in a clean clone of c5b1b02 with an empty HOME passed (rc 0,
+about 18 minutes, beside the top's detailed route).
+
+Not run: the top's ECO round to its end, its final stages, its sign-off run,
+flat timing and the own checks on it, and the ``scan_enable`` mode and
+floorplan check on the routed top.

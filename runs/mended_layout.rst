@@ -85,6 +85,15 @@ The ECO round (threshold swaps, hold and slew repair with a whole reroute,
 the plan, the clock-pin stage) began at 20:18. The stage that the layout
 reached when this record was last written is named in the README.
 
+Gate-level simulation
+---------------------
+
+``signoff run signoff/tcl_top.toml --only gatesim -j 2`` on top-r11's
+synthesis netlist: all twelve bench runs pass from three random starts and
+from all ones (12 of 13 items, 197 s). The thirteenth item, the final
+netlist, could not run, since the top has no final database yet, and the
+check failed for it.
+
 CI
 --
 

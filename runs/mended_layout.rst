@@ -78,6 +78,9 @@ The top to its route (top-r11)
    * - detailed route: markers, antenna violations, time
      - 0, 0, 3,690 s
      - 0, 0, 3,182 s
+   * - threshold swaps on the routed top (``eco_vt.tcl``): before, after
+     - -58.5 ps, +3.1 ps with 72 swaps (hold -43.0 ps)
+     - -49.3 ps, +4.0 ps with 28 swaps (hold -43.6 ps)
 
 Stage times (seconds): synthesis 41, global placement 452, scan stitching 58,
 detailed placement 356, tree 1,364, global route 1,788, detailed route 3,690.

@@ -1260,7 +1260,7 @@ Commits name the tree that the run used.
      - :doc:`mended_layout`
    * - top-r11
      - top
-     - the mended top's layout to its detailed route (45,169 cells after synthesis): -10.1 ps and 1,042 hold buffers after the tree, -14.3 ps with no overflow at global route, 0 markers after routing
+     - the mended top's layout to its ECO plan (45,169 cells after synthesis): -10.1 ps and 1,042 hold buffers after the tree, -14.3 ps with no overflow at global route, 0 markers after routing; 72 swaps, 3,647 hold buffers and a whole reroute (0 violations), 21 swaps to +3.8 ps setup and +0.2 ps hold, a plan of 21 delay edits; the plan's reroute not finished
      - -14.3 (global route)
      - -71.0
      - -13.7

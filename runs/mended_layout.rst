@@ -81,12 +81,27 @@ The top to its route (top-r11)
    * - threshold swaps on the routed top (``eco_vt.tcl``): before, after
      - -58.5 ps, +3.1 ps with 72 swaps (hold -43.0 ps)
      - -49.3 ps, +4.0 ps with 28 swaps (hold -43.6 ps)
+   * - ECO repair and whole reroute (``eco_setup.tcl``)
+     - 3,647 hold buffers, 6 resized cells; estimated before the reroute
+       +5.6 ps setup, +7.5 ps hold; the reroute of 60,057 nets ended with 0
+       violations at its first attempt; 3,675 s
+     - 4,861 hold buffers; after the reroute +2.4 ps setup, -0.8 ps hold;
+       3,720 s
+   * - threshold swaps on the reroute
+     - -20.7 ps to +3.8 ps with 21 swaps, hold +0.2 ps
+     - 1 swap, +3.9 ps setup
+   * - the ECO plan (``eco.tcl``)
+     - 21 delay edits, all on receive FIFO entry registers of lane 3 (hold
+       +0.23 to about +3 ps at FF, setup about 1,208 ps), no slew split
+     - five split edits on tile inputs
 
 Stage times (seconds): synthesis 41, global placement 452, scan stitching 58,
 detailed placement 356, tree 1,364, global route 1,788, detailed route 3,690.
-The ECO round (threshold swaps, hold and slew repair with a whole reroute,
-the plan, the clock-pin stage) began at 20:18. The stage that the layout
-reached when this record was last written is named in the README.
+The ECO round began at 20:18. Its repair session, reroute, swaps and plan
+were done by 21:31, and the plan's reroute (``top_eco_route.tcl``, the whole
+top again with the 21 delay buffers) was running when the session's work
+stopped at about 21:45. Its result, the clock-pin stage, the final stages and
+the views remain, and the stages before it are saved in the build folder.
 
 Gate-level simulation
 ---------------------
@@ -100,8 +115,9 @@ check failed for it.
 CI
 --
 
-``.ci/run`` in a clean clone of c5b1b02 with an empty HOME passed (rc 0,
-about 18 minutes, beside the top's detailed route).
+``.ci/run`` in clean clones with an empty HOME passed on c5b1b02 (rc 0,
+about 18 minutes, beside the top's detailed route) and on deeda02 (rc 0,
+beside the top's reroute).
 
 Not run: the top's ECO round to its end, its final stages, its sign-off run,
 flat timing and the own checks on it, and the ``scan_enable`` mode and

@@ -54,8 +54,9 @@ proc open_stage {db {corners SS}} {
 proc read_flow_constraints {} {
   read_sdc constraints/$::env(DESIGN)_func.sdc
 
-  # scan_en is left free so that the shift paths get hold repair too. it
-  # settles over several 10 ns shift cycles, so its own setup is not repaired.
+  # scan_en is left free so that the shift paths get hold repair too. its own
+  # setup is not repaired against the functional period, since sign-off's
+  # scan_enable mode bounds it to one 10 ns shift period.
   unset_case_analysis [get_ports scan_en]
   set_false_path -setup -from [get_ports scan_en]
 

@@ -257,10 +257,11 @@ new registers, and timing.
        quarter of the tracks can come from the next sector. In the design as
        built the numbers were compared, so every later sector was lost and the
        waiting lanes overran their FIFOs.
-     - Until a sector is accepted after a release, a lane whose sector number
-       is older than another lane's drops its packet once its next word has
-       arrived. Numbers compare as signed 16-bit differences, so the order
-       holds across the wrap.
+     - After a release the lanes align: until they first agree on a sector
+       number, a lane that has its whole packet and whose next word has
+       arrived drops that packet while the lanes' numbers differ. The
+       mechanism as it now stands is described in the specification,
+       Unpacker.
      - ``reset_framing`` (a release inside a CONFIG packet for each reset,
        lane 0 late, a cluster lane early after its tracks were loaded); the
        model's tests.

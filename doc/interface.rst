@@ -197,16 +197,22 @@ broken when a start word arrives before its last payload word, or when its
 header has a type other than SECTOR on lanes 1 to 7 or other than SECTOR and
 CONFIG on lane 0. The start word that broke a packet is taken as the next
 header. A packet with a header of the wrong type runs to the lane's next start
-word, and the words up to it are discarded. The other lanes go on meanwhile,
-so the sector of that header and every sector decided while the lane discards
-are lost and counted. The lane takes its next start word as a header at once,
-unless the other lanes have already begun a sector under another number (a
-CONFIG header counts as another number). In that case it waits until that
-sector has been lost and counted, and then takes the start word as a header.
-The lanes then align as after a reset (see `Resets`_). A chip sees every fourth sector
-number of its phi region, and the linker never chooses storage by it. The
-sector number is checked, it aligns the lanes after a reset (see `Resets`_),
-and its 14 low bits go out with the sector's links.
+word, and the words up to it are discarded; a start word of the wrong type
+begins another such packet. The other lanes go on meanwhile, so the sector of
+that header and every sector decided while the lane discards are lost and
+counted. The lane takes its next start word as a header at once, unless the
+other lanes have already begun a sector and the word is a CONFIG header, or a
+SECTOR header under another number that reaches the unpacker 16 ``core_clk``
+cycles or more after it took their first header of that sector. Such a SECTOR
+header belongs to a later sector, since sectors start at least 64 ns apart;
+one that comes sooner is the lane's own packet of that sector, and its number
+makes the sector lost. In
+that case the lane waits until that sector has been lost and counted, and then
+takes the start word as a header. A start word that arrives as that sector is
+decided is taken as a header of the next sector. A chip sees every fourth
+sector number of its phi region, and the linker never chooses storage by it.
+The sector number is checked, it aligns the lanes after a reset (see
+`Resets`_), and its 14 low bits go out with the sector's links.
 
 Each accepted sector takes a track table buffer and a cluster table slot in
 turn and holds them until it has been loaded and streamed. When a SECTOR
@@ -218,12 +224,11 @@ when back-pressure on the link list has stopped the array.
 
 A word that arrives while a lane's receive FIFO is full is dropped. The lane
 then misreads its packets up to its next start word, and the sectors that it
-misreads are lost or linked wrongly. Once it has taken that start word as a
-header, a sector lost on unequal sector numbers starts an alignment as after a
-reset, which brings a lane that is a sector apart back into step. The FIFOs
-never fill while the
-sender keeps the rules above, whatever ``link_ready`` does. A pause inside a
-packet breaks these rules.
+misreads are lost or linked wrongly. If the lane comes out of this a sector
+apart from the others, every later sector is lost on unequal sector numbers
+until a reset, whose alignment brings the lanes back into step (see
+`Resets`_). The FIFOs never fill while the sender keeps the rules above,
+whatever ``link_ready`` does. A pause inside a packet breaks these rules.
 
 Configuration packet
 --------------------
@@ -379,30 +384,37 @@ accepted after the release.
 A lane can find its first start word one sector later than the others. This
 happens to lane 0 when the release falls in a CONFIG packet that runs straight
 into a SECTOR header, and to any lane whose packet began before the release
-while the other lanes began theirs after it. Until the first sector after a
-release is accepted, a lane whose SECTOR packet carries an older sector number
-than another lane's drops that packet once the lane's next word has arrived,
-and takes that word as its next header. Number a is older than number b when
-(a - b) mod 65536 is 32768 or more. Lane 0 is the reference: the comparison
-waits until lane 0 holds a SECTOR header, and a broken packet takes no part.
-A packet dropped for want of storage carries its sector number and takes part.
-Packets dropped this way are not counted in ``lost_sectors``. While the
-numbers differ, the sector waits for the older lanes' next words, for at most
-eight ``core_clk`` cycles once all eight lanes are done. That covers the
-sender's skew of two ``rx_clk`` cycles and the crossing. The sector is then
-decided, so a sector whose packets disagree is lost and counted as usual. The
-same alignment runs after a header of the wrong type and after a sector lost
-on unequal sector numbers, until a sector is accepted.
+while the other lanes began theirs after it. So after a release the lanes
+align: until a sector is decided whose eight packets are whole (dropped for
+want of storage or not) and carry one sector number, a lane that has its whole
+packet and whose next word has arrived drops that packet while the lanes'
+sector numbers differ, and takes that word as its next header. Lane 0 is the
+reference: the comparison waits until lane 0 holds a SECTOR header, and a
+broken packet takes no part. A packet dropped for want of storage carries its
+sector number and takes part. For eight ``core_clk`` cycles after such a drop,
+while some lane still reads its packet, a lane whose next word arrives drops
+its packet too, whatever its number. A lane a sector ahead of the others gets
+its next word only a sector later, when they have dropped theirs and caught
+up, so these drops take the packets of the lanes behind and that of a lane
+whose number is wrong. Packets dropped this way are not counted in
+``lost_sectors``. Once all eight lanes have their packets and the numbers
+differ, the sector waits at most eight ``core_clk`` cycles for a lane's next
+word. That covers the sender's skew of two ``rx_clk`` cycles and the
+crossing. The sector is then decided, so a sector whose packets disagree is
+lost and counted as usual.
 
 The alignment takes the sector numbers of the first headers after a release
-(or after the event that started it) as they come, and it relies on the sender's timing rules above (packets of
+as they come, and it relies on the sender's timing rules above (packets of
 one sector within a few ``rx_clk`` cycles of each other, sectors at least
-64 ns apart) to pair each lane's first packet with the others'. A header
-whose sector number is wrong, or a lane whose first packet arrives a whole
-sector apart from the others' in a way those rules exclude, can make the
-lanes drop the right packets as older, or align them on the wrong packet,
-until a sector is accepted. No bench run sends a wrong sector number while the
-lanes align; this is a known weakness, not a tested behaviour.
+64 ns apart) to pair each lane's first packet with the others'. A wrong sector
+number in the first sector after a release makes that sector dropped uncounted
+when the next sector's words arrive within the wait, and lost and counted
+otherwise, and the lanes align on the next sector. A lane whose first packet
+arrives a whole sector apart from the others' in a way those rules exclude,
+or a wrong number that equals another lane's number of another sector, can
+make the lanes drop the right packets, or agree on the wrong packets, in which
+case every later sector is lost until a reset. No bench run sends these; this
+is a known weakness, not a tested behaviour.
 
 Requests that meet
 ------------------

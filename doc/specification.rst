@@ -232,11 +232,19 @@ start word), HEADER, DATA (payload words remaining) and DONE (waiting for the
 other lanes). A parser enters SYNC after a reset, and after a header of the
 wrong type with its packet marked broken. In the second case it counts as
 done, so the barrier decides each sector that the other lanes deliver while it
-discards, and each is lost. At its next start word such a parser takes the
-header at once, unless the lanes have already begun a sector and the start
-word is not a SECTOR header with that sector's number. It then waits in DONE
-for the barrier. The number of the begun sector is registered from the first
-SECTOR header taken after each barrier.
+discards, and each is lost. A start word of the wrong type keeps it in SYNC
+with a new broken packet. At its next other start word such a parser takes
+the header at once, unless the lanes have already begun a sector and the word
+is a CONFIG header, or a SECTOR header under another number and
+``OWED_CYCLES`` = 16 cycles have passed since the first header of that sector
+was taken. It then waits in DONE for the barrier. The sender's skew of two
+``rx_clk`` cycles (5.12 ns) and the crossing bring the lane's own packet of
+that sector well within the 16 cycles, and sectors start at least 64 ns apart,
+so a later sector's header comes well after them. In the barrier's own cycle
+the word is taken at once, since it opens the next sector. The number of the
+begun sector is registered from the first SECTOR header taken after each
+barrier. A parser that discards on over a barrier marks its broken packet as
+decided (``stale``), so that an rx reset counts no sector for it.
 
 Lane 0 may take a CONFIG packet while it waits in DONE, but no SECTOR header.
 A barrier taken while lane 0 runs such a CONFIG packet clears lane 0's marks,
@@ -256,22 +264,24 @@ sector is accepted (``sector_accept``) or lost (``sector_drop`` if it was
 reported for loading), the local count advances on acceptance, and the
 parsers return to HEADER, except a parser that discards.
 
-The unpacker is aligning after a reset, after a header of the wrong type and
-after a sector lost on unequal sector numbers, until it accepts a sector. In
-that time each lane that holds a SECTOR header compares its sector number with
-lane 0's (a 16-bit subtraction, the sign giving the order). A dropped packet
-takes part, and a broken one does not. A lane in DONE whose number is older
-than another lane's, and whose FIFO holds its next word, returns to HEADER and
-drops its packet. The decision is registered. While the numbers differ, the
-barrier waits as long as a done lane's FIFO holds a word, and otherwise for
-``SETTLE_CYCLES`` = 8 cycles once all lanes are done. The older lanes' next
-words arrive within the sender's skew of two ``rx_clk`` cycles (5.12 ns) and a
-cycle of the crossing, so the older lanes move before the sector is decided. A
-lane whose number is wrong ends the wait after those cycles, and the sector is
-lost. If the dropped packets are track packets that were already reported for
-loading, ``sector_drop`` frees the buffer and the register set. Track and
-cluster words of the new packets overwrite the dropped ones in the same buffer
-and slot, because the local count has not advanced.
+The unpacker is aligning after a reset, until a barrier finds all eight
+packets unbroken (dropped ones included) under one sector number. In that time
+each lane that holds a SECTOR header compares its sector number with lane 0's.
+A dropped packet takes part, and a broken one does not. While the numbers
+differ, a lane in DONE whose FIFO holds its next word returns to HEADER and
+drops its packet. For ``SETTLE_CYCLES`` = 8 cycles after a drop, while some
+lane is not done, a lane in DONE whose FIFO holds its next word drops its
+packet too, whichever the numbers. The decision is registered, and the barrier
+waits while one is pending. Once all lanes are done with numbers that differ,
+it waits for ``SETTLE_CYCLES`` cycles more. The next words of the lanes behind
+arrive within the sender's skew of two ``rx_clk`` cycles (5.12 ns) and a cycle
+of the crossing, so they move before the sector is decided, while a lane a
+sector ahead gets its next word a sector later. A lane whose number is wrong
+is dropped with them when the next sector's words come within the wait, and
+otherwise the sector is lost. If the dropped packets are track packets that
+were already reported for loading, ``sector_drop`` frees the buffer and the
+register set. Track and cluster words of the new packets overwrite the dropped
+ones in the same buffer and slot, because the local count has not advanced.
 
 Scheduling
 ~~~~~~~~~~
@@ -413,7 +423,7 @@ spacing and at the full rate, at 16 phases of ``rx_clk`` 1/16 ns apart, and
    * - ``reset_framing`` and ``link_stall``, lanes realigning after a release
      - 4 of 8
      - 4 of 8
-   * - the other ten runs
+   * - the other nine runs
      - 3 of 8
      - 3 or 4 of 8
 

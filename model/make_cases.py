@@ -71,8 +71,10 @@ class Stimulus:
         self.valid[line] |= 1 << lane
         self.words[line][lane] = word
 
+    # a lane in discarded has a header of the wrong type, so only that header
+    # counts for the sector's last line
     def sector(self, start, number, tracks, clusters, packets=None, cut=None, expect=LINK,
-               status=None, skew=(0,) * model.LANES):
+               status=None, skew=(0,) * model.LANES, discarded=()):
         if packets is None:
             unused = [self.rng.getrandbits(64) for _ in range(model.LANES)]
             packets = model.sector_packets(number, tracks, clusters, unused)
@@ -84,6 +86,8 @@ class Stimulus:
                     break
                 self.put(first + offset, lane, word)
             length = len(words) if cut is None else max(0, min(len(words), cut - first))
+            if lane in discarded:
+                length = min(length, 1)
             last_line = max(last_line, first + length - 1)
             if lane == 0:
                 lane0_last = first + length - 1
@@ -900,6 +904,235 @@ def lane0_ahead_segment(rng, stimulus, begin):
 
 
 
+def barrier_start_segment(rng, stimulus, begin):
+    end = stimulus.config(begin, open_config(rng))
+    number = rng.randrange(65536)
+
+    # a cluster lane's header of sector N has the wrong type, and its next
+    # start word, N+1's header, comes at the earliest edge, right after the
+    # track lanes' last words of N: the start word meets N's barrier at some
+    # phase of the two clocks, which moves by 0.36 core cycles a pair
+    line = end + 3
+    for _ in range(40):
+        tracks, _ = spanned_contents(rng, FULL)
+        packets = model.sector_packets(number, tracks, [])
+        wrong = rng.randrange(model.TRACK_LANES, model.LANES)
+        packets[wrong][0] = model.header_word(rng.choice((0, 3, 4, 5, 15)), number, 0)
+        stimulus.sector(line, number, tracks, [], packets, expect=LOST)
+        number += 1
+        skew = [rng.randint(0, 2) for _ in range(model.LANES)]
+        skew[0] = 2
+        skew[wrong] = 0
+        tracks, clusters = spanned_contents(rng, FULL)
+        stimulus.sector(line + SECTOR_SPACING, number, tracks, clusters, status=model.MUST,
+                        skew=tuple(skew))
+        number += 1
+        line += 56
+
+
+def wrong_restart_segment(rng, stimulus, begin):
+    end = stimulus.config(begin, open_config(rng))
+    number = rng.randrange(65536)
+
+    # one lane's header of sector N has the wrong type and is its packet
+    # alone; that lane's header of N+1, a start word within the sender's skew
+    # of the other lanes' headers, is of the wrong type again or carries a
+    # wrong sector number, and its payload follows
+    line = end + 3
+    for index in range(20):
+        lane = rng.randrange(model.LANES)
+        tracks, _ = spanned_contents(rng, 7)
+        _, clusters = spanned_contents(rng, 2)
+        packets = model.sector_packets(number, tracks, clusters)
+        packets[lane] = [model.header_word(5, number, packets[lane][0] & 0xFF)]
+        skew = [rng.randint(0, 1) for _ in range(model.LANES)]
+        skew[lane] = 1
+        stimulus.sector(line, number, tracks, clusters, packets, expect=LOST, skew=tuple(skew))
+        number += 1
+
+        tracks, _ = spanned_contents(rng, 83)
+        _, clusters = spanned_contents(rng, 32)
+        packets = model.sector_packets(number, tracks, clusters)
+        count = packets[lane][0] & 0xFF
+        if index % 2:
+            wrong = (number + rng.randint(1, 65535)) & 0xFFFF
+            packets[lane][0] = model.header_word(model.SECTOR, wrong, count)
+        else:
+            packets[lane][0] = model.header_word(8, number, count)
+        skew = [rng.randint(0, 1) for _ in range(model.LANES)]
+        skew[lane] = 1
+        stimulus.sector(line + 40, number, tracks, clusters, packets, expect=LOST, skew=tuple(skew),
+                        discarded=() if index % 2 else (lane,))
+        number += 1
+
+        tracks, clusters = spanned_contents(rng, FULL)
+        stimulus.sector(line + 80, number, tracks, clusters, status=model.MUST)
+        number += 1
+        line += 110
+
+
+def wrong_number_segment(rng, stimulus, begin):
+    end = stimulus.config(begin, open_config(rng))
+    number = rng.randrange(16384) * 4
+
+    # back to back: sector N with a wrong sector number (newer or older) or a
+    # header of the wrong type on one lane, N+1 with a wrong sector number on
+    # one lane, then good sectors, every one of which links
+    line = end + 3
+    for index in range(12):
+        kind = ("newer", "older", "type")[index % 3]
+        tracks, clusters = spanned_contents(rng, FULL)
+        packets = model.sector_packets(number, tracks, clusters)
+        lane = 2 if index == 0 else rng.randrange(model.LANES)
+        if kind == "type":
+            packets[lane][0] = model.header_word(rng.choice((0, 3, 9)), number, FULL)
+        else:
+            step = 0x200 if index == 0 else 4 * rng.randint(1, 0x1FFF)
+            wrong = number + step if kind == "newer" else number - step
+            packets[lane][0] = model.header_word(model.SECTOR, wrong & 0xFFFF, FULL)
+        stimulus.sector(line, number, tracks, clusters, packets, expect=LOST)
+        number = (number + 4) & 0xFFFF
+        line += 26
+
+        tracks, _ = spanned_contents(rng, FULL)
+        _, clusters = spanned_contents(rng, 100)
+        packets = model.sector_packets(number, tracks, clusters)
+        lane = 0 if index == 0 else rng.randrange(model.LANES)
+        step = 0xF5C if index == 0 else 4 * rng.randint(1, 0x1FFF)
+        newer = index == 0 or rng.random() < 0.5
+        wrong = number + step if newer else number - step
+        packets[lane][0] = model.header_word(model.SECTOR, wrong & 0xFFFF, packets[lane][0] & 0xFF)
+        stimulus.sector(line, number, tracks, clusters, packets, expect=LOST)
+        number = (number + 4) & 0xFFFF
+        line += 26
+
+        for _ in range(4):
+            tracks, clusters = spanned_contents(rng, FULL)
+            stimulus.sector(line, number, tracks, clusters, status=model.MUST)
+            number = (number + 4) & 0xFFFF
+            line += 26
+
+
+def stall_number_segment(rng, stimulus, begin):
+    config = random_config(rng, zero_weights=False)
+    end = stimulus.config(begin, config)
+    number = rng.randrange(65536)
+
+    # full sectors back to back under a link stall, so that every sector is
+    # dropped for want of storage and none is accepted; two of them also carry
+    # a newer wrong sector number, on lane 7 and eight sectors later on lane 2
+    start = end + 3
+    spacing = 26
+    sectors = []
+    for index in range(20):
+        tracks, clusters = random_contents(rng, FULL, FULL, config)
+        packets = None
+        expect = LINK
+        if index in (8, 16):
+            packets = model.sector_packets(number, tracks, clusters)
+            lane = 7 if index == 8 else 2
+            wrong = (number + rng.randint(1, 0x7FFF)) & 0xFFFF
+            packets[lane][0] = model.header_word(model.SECTOR, wrong, FULL)
+            expect = LOST
+        sectors.append(stimulus.sector(start + index * spacing, number, tracks, clusters, packets,
+                                       expect=expect))
+        number += 1
+    stall_start = sectors[0].last_line + READOUT_LINES
+    stall_end = sectors[-1].last_line + 200
+    stimulus.stall(stall_start, stall_end - stall_start)
+    mark_stalled(sectors, stall_start)
+
+    # the stall ends and every sector links again
+    slot = (stall_end + 1200 - begin) * 16 // 625 + 1
+    for index in range(10):
+        tracks, clusters = random_contents(rng, *random_counts(rng), config)
+        stimulus.sector(slot_line(slot + index, begin), number, tracks, clusters, status=model.MUST)
+        number += 1
+
+
+def first_number_segment(rng, stimulus, begin):
+    config = random_config(rng)
+    stimulus.config(begin, config)
+    number = rng.randrange(16384) * 4
+    line = slot_line(1, begin)
+
+    # an rx reset released while the lanes are idle, then a first sector with a
+    # wrong sector number on one lane and full sectors right after it. which
+    # of the first sectors are dropped is the alignment's; none may fill a
+    # FIFO, and the sectors after them link. a core reset starts the same
+    # alignment, but here it would make every earlier sector of the run a may
+    cases = [(3, 8), (0, 8), (5, -8), (0, -8), (6, 0x4000), (7, 4)]
+    for lane, step in cases:
+        line += 40
+        stimulus.reset(line)
+        line += RESET_LENGTH + 10
+        tracks, clusters = random_contents(rng, 125, 53, config)
+        packets = model.sector_packets(number, tracks, clusters)
+        packets[lane][0] = model.header_word(model.SECTOR, (number + step) & 0xFFFF, packets[lane][0] & 0xFF)
+        stimulus.sector(line, number, tracks, clusters, packets, expect=DROP, status=model.NEVER)
+        number = (number + 4) & 0xFFFF
+        for offset in (26, 53):
+            tracks, clusters = random_contents(rng, FULL, FULL, config)
+            stimulus.sector(line + offset, number, tracks, clusters, status=model.MUST)
+            number = (number + 4) & 0xFFFF
+        line += 53 + SECTOR_SPACING
+        for _ in range(4):
+            tracks, clusters = random_contents(rng, *random_counts(rng), config)
+            stimulus.sector(line, number, tracks, clusters, status=model.MUST)
+            number = (number + 4) & 0xFFFF
+            line += 40
+
+    # a first sector with a wrong number and no sector close behind it is lost
+    # and counted, and the alignment goes on: the second sector's wrong number,
+    # with a full sector right after it, is dropped uncounted
+    line += 40
+    stimulus.reset(line)
+    line += RESET_LENGTH + 10
+    for lane, offset in ((4, 40), (2, 26)):
+        tracks, clusters = random_contents(rng, FULL, FULL, config)
+        packets = model.sector_packets(number, tracks, clusters)
+        packets[lane][0] = model.header_word(model.SECTOR, (number + 8) & 0xFFFF, FULL)
+        stimulus.sector(line, number, tracks, clusters, packets, expect=LOST if offset == 40 else DROP,
+                        status=model.NEVER)
+        number = (number + 4) & 0xFFFF
+        line += offset
+    for _ in range(3):
+        tracks, clusters = random_contents(rng, FULL, FULL, config)
+        stimulus.sector(line, number, tracks, clusters, status=model.MUST)
+        number = (number + 4) & 0xFFFF
+        line += 26
+
+
+def discard_reset_segment(rng, stimulus, begin):
+    config = random_config(rng)
+    stimulus.config(begin, config)
+    number = rng.randrange(65536)
+    slot = 1
+
+    # a sector whose header on one lane has the wrong type, lost and counted
+    # at its barrier; that lane discards on, and 400 ns later an rx reset,
+    # which must not count the sector again
+    for lane in (3, 0, 6, 1):
+        for _ in range(3):
+            tracks, clusters = random_contents(rng, *random_counts(rng), config)
+            stimulus.sector(slot_line(slot, begin), number, tracks, clusters, status=model.MUST)
+            slot += 1
+            number += 1
+        tracks, clusters = random_contents(rng, FULL, FULL, config)
+        packets = model.sector_packets(number, tracks, clusters)
+        packets[lane][0] = model.header_word(0, number, FULL)
+        sent = stimulus.sector(slot_line(slot, begin), number, tracks, clusters, packets, expect=LOST)
+        number += 1
+        reset = sent.last_line + 157
+        stimulus.reset(reset)
+        slot = (reset + RESET_LENGTH + 10 - begin) * 16 // 625 + 1
+    for _ in range(3):
+        tracks, clusters = random_contents(rng, *random_counts(rng), config)
+        stimulus.sector(slot_line(slot, begin), number, tracks, clusters, status=model.MUST)
+        slot += 1
+        number += 1
+
+
 # each segment follows its run after a gap, so the run's own part is unchanged
 SEGMENT_GAP = 400
 
@@ -913,14 +1146,16 @@ def followed_by(build, segment):
 RUNS = {
     "workload": (1101, build_workload, 0),
     "random": (1102, followed_by(build_random, wrong_type_segment), 54),
-    "short_after_full": (1103, build_short_after_full, 0),
-    "step4": (1104, build_step4, 0),
-    "phi_wrap": (1105, build_phi_wrap, 0),
+    "short_after_full": (1103, followed_by(build_short_after_full, wrong_restart_segment), 40),
+    "step4": (1104, followed_by(build_step4, barrier_start_segment), 40),
+    "phi_wrap": (1105, followed_by(build_phi_wrap, wrong_number_segment), 24),
     "config_after_short": (1106, followed_by(build_config_after_short, config_barrier_segment), 3),
     "backpressure": (1107, build_backpressure, 0),
-    "rx_reset": (1108, lambda rng, stimulus: build_reset(rng, stimulus, core=False), 1),
+    "rx_reset": (1108, followed_by(followed_by(lambda rng, stimulus: build_reset(rng, stimulus, core=False),
+                                               discard_reset_segment), first_number_segment), 6),
     "core_reset": (1109, lambda rng, stimulus: build_reset(rng, stimulus, core=True), 0),
-    "link_stall": (1110, followed_by(build_link_stall, stall_reset_segment), 0),
+    "link_stall": (1110, followed_by(followed_by(build_link_stall, stall_reset_segment),
+                                     stall_number_segment), 2),
     "rx_phase": (1111, build_rx_phase, 0),
     "reset_framing": (1112, followed_by(build_reset_framing, lane0_ahead_segment), 2),
 }

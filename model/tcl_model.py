@@ -28,6 +28,13 @@ RESET_MARGIN = 30
 # word: the sender's skew of two cycles and one for the crossing
 SETTLE_LINES = 3
 
+# a SECTOR start word after a wrong header waits for the barrier of a sector
+# that the other lanes began under another number at least this many lines
+# earlier, since it is then the header of a later sector; within the sender's
+# skew of two lines it is the lane's own packet of that sector. the design
+# counts 16 core cycles (6.25 lines)
+OWED_LINES = 6
+
 MUST = "must"
 MAY = "may"
 NEVER = "never"
@@ -288,6 +295,7 @@ class Lane:
         self.packet = None
         self.parked = None
         self.pending = deque()
+        self.stale = False
 
     # the sector packet held while lane 0 takes a CONFIG packet in DONE
     @property
@@ -330,6 +338,7 @@ class Receiver:
         self.lost_known = True
         self.aligning = True
         self.settle_from = None
+        self.dropped_line = None
         self.pending_number = None
         self.pending_line = None
         self.previous_valid = 0
@@ -369,8 +378,11 @@ class Receiver:
 
     # resets
 
+    # a lane that discards on over a barrier has had its sector decided
     def started(self):
-        return any(lane.done or lane.state == DATA and lane.packet.kind == SECTOR
+        return any(lane.state == DONE or lane.parked is not None
+                   or lane.state == DISCARD and not lane.stale
+                   or lane.state == DATA and lane.packet.kind == SECTOR
                    for lane in self.lanes)
 
     def clear_lanes(self):
@@ -379,6 +391,7 @@ class Receiver:
         self.staging = []
         self.aligning = True
         self.settle_from = None
+        self.dropped_line = None
         self.pending_number = None
 
     def rx_reset(self, line):
@@ -422,28 +435,26 @@ class Receiver:
 
     # alignment after a reset
 
-    def newer_lanes(self):
-        reference = self.lanes[0].number
-        if not self.aligning or reference is None:
-            return reference, None
-        numbers = [lane.number for lane in self.lanes[1:]]
-        return reference, [number is not None and number != reference
-                           and (number - reference) & 0xFFFF < 0x8000 for number in numbers]
-
+    # while the numbers differ, and for SETTLE_LINES after a drop while a lane
+    # still reads, a done lane whose next word is in drops its packet: a lane a
+    # sector ahead gets its next word only a sector later
     def realign(self):
-        reference, newer = self.newer_lanes()
-        if newer is None:
+        if not self.aligning:
+            return False
+        differ = self.numbers_differ()
+        reading = not all(lane.done for lane in self.lanes)
+        window = self.dropped_line is not None and self.line < self.dropped_line + SETTLE_LINES and reading
+        if not differ and not window:
             return False
         moved = False
         for lane in self.lanes:
-            number = lane.number
-            if lane.state != DONE or not lane.pending or number is None:
+            if lane.state != DONE or not lane.pending or lane.number is None:
                 continue
-            older = (number - reference) & 0xFFFF >= 0x8000 if number != reference else any(newer)
-            if older:
-                lane.state = HEADER
-                lane.packet = None
-                moved = True
+            lane.state = HEADER
+            lane.packet = None
+            moved = True
+        if moved:
+            self.dropped_line = self.line
         return moved
 
     def numbers_differ(self):
@@ -457,18 +468,23 @@ class Receiver:
         if not self.aligning or not self.numbers_differ():
             self.settle_from = None
             return False
-        if any(lane.done and lane.pending for lane in self.lanes):
-            return True
         if self.settle_from is None:
             self.settle_from = self.line
         return self.line < self.settle_from + SETTLE_LINES
 
     # a start word after a wrong header opens the sector that the other lanes are
-    # on, unless they began one under another number before this line
+    # on, unless it is a CONFIG header, or they began that sector under another
+    # number OWED_LINES or more before
     def owed(self, word):
-        if self.pending_number is None or self.pending_line >= self.line:
+        if self.pending_number is None:
             return False
-        return not (word >> 60 == SECTOR and word >> 44 & 0xFFFF == self.pending_number)
+        if word >> 60 == CONFIG:
+            return True
+        return self.line - self.pending_line >= OWED_LINES and word >> 44 & 0xFFFF != self.pending_number
+
+    @staticmethod
+    def known(lane, word):
+        return word >> 60 == SECTOR or word >> 60 == CONFIG and lane.index == 0
 
     # packets
 
@@ -482,7 +498,7 @@ class Receiver:
         elif lane.state == DISCARD:
             if not start:
                 return
-            if self.owed(word):
+            if self.known(lane, word) and self.owed(word):
                 lane.state = DONE
                 lane.pending.appendleft((word, start, line))
                 return
@@ -523,7 +539,7 @@ class Receiver:
             # a header of the wrong kind: its packet runs to the next start word
             packet.whole = False
             lane.state = DISCARD
-            self.aligning = True
+            lane.stale = False
 
     def payload(self, lane, word, line):
         packet = lane.packet
@@ -553,7 +569,6 @@ class Receiver:
 
     def decide(self):
         packets = [lane.parked or lane.packet for lane in self.lanes]
-        differ = self.numbers_differ()
         tracks = packets[:TRACK_LANES]
         clusters = packets[TRACK_LANES:]
         accepted = (all(p.whole and p.kind == SECTOR and not p.dropped for p in packets)
@@ -580,10 +595,11 @@ class Receiver:
             sector.linking = link_sector(sector.tracks, sector.clusters, sector.config)
             sector.words = link_words(sector.linking.results, sector.number)
             self.local_count += 1
-            self.aligning = False
         else:
             self.lost += 1
-            self.aligning = self.aligning or differ
+        # the alignment ends when the lanes first agree on a sector number
+        if all(p.whole and p.kind == SECTOR for p in packets) and len({p.number for p in packets}) == 1:
+            self.aligning = False
         self.sectors.append(sector)
         self.settle_from = None
         self.pending_number = None
@@ -595,6 +611,7 @@ class Receiver:
                 lane.parked = None
                 continue
             if lane.state == DISCARD:
+                lane.stale = True
                 continue
             lane.state = HEADER
             lane.packet = None

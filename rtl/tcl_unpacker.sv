@@ -51,11 +51,11 @@ module tcl_unpacker
   logic [7:0]  lane_started;
   logic [7:0]  lane_waiting;
   logic [7:0]  lane_take;
-  logic [7:0]  lane_adrift;
   logic [7:0]  sector_take;
   logic [15:0] header_number [LANES];
   logic        pending_valid;
   logic [15:0] pending_number;
+  logic        pending_old;
   logic [7:0]  number_valid;
   logic [7:0]  discard;
   logic [7:0]  word_request;
@@ -73,6 +73,8 @@ module tcl_unpacker
     logic [1:0]  state_next;
     logic        broken;
     logic        broken_next;
+    logic        stale;
+    logic        stale_next;
     logic        dropped;
     logic        dropped_next;
     logic        owed;
@@ -85,6 +87,7 @@ module tcl_unpacker
 
     logic        head_header;
     logic        head_word;
+    logic        wrong_start;
     logic [3:0]  head_type;
     logic [7:0]  head_count;
     logic        header_config;
@@ -101,10 +104,16 @@ module tcl_unpacker
     assign header_config = CONFIG_LANE && head_type == TYPE_CONFIG;
     assign header_known = head_type == TYPE_SECTOR || header_config;
     assign header_number[lane] = fifo_data[64*lane + 44 +: 16];
+    assign wrong_start = head_header && !header_known;
 
-    // a start word after a wrong header opens the sector that the other lanes
-    // are on, unless they have begun one under another number
-    assign owed = pending_valid && !(head_type == TYPE_SECTOR && header_number[lane] == pending_number);
+    // a start word after a wrong header waits for the barrier of the sector
+    // that the other lanes have begun, when it is a CONFIG header, or a SECTOR
+    // header under another number and they began that sector long enough ago
+    // for the word to be the header of a later one. a SECTOR header within the
+    // sender's skew of theirs is this lane's own packet of that sector. in the
+    // barrier's cycle that sector ends, so the word opens the next one
+    assign owed = pending_valid && !barrier
+                  && (header_config || (pending_old && header_number[lane] != pending_number));
 
     // a lane can take the next header in the cycle of sector_drop, before the scheduler frees
     // the buffer, so a buffer whose sector is being dropped counts as free
@@ -127,9 +136,14 @@ module tcl_unpacker
       pop = 1'b0;
       take = 1'b0;
       case (state)
+        // a start word of the wrong type opens a broken packet, which runs on
+        // to the next start word
         SYNC: begin
           pop = head_word;
-          if (head_header && broken && owed) begin
+          if (wrong_start) begin
+            pop = 1'b1;
+            broken_next = 1'b1;
+          end else if (head_header && broken && owed) begin
             state_next = DONE;
           end else if (head_header) begin
             broken_next = 1'b0;
@@ -178,16 +192,23 @@ module tcl_unpacker
           end
         end
       endcase
+
+      // a lane that discards on over a barrier has had its broken packet's
+      // sector decided, and starts no sector until its next start word
+      stale_next = state_next == SYNC && broken_next && !(state == SYNC && wrong_start)
+                   && (stale || (state == SYNC && barrier));
     end
 
     always_ff @(posedge clk) begin
       if (!core_rst_n || !rx_rst_n) begin
         state <= SYNC;
         broken <= 1'b0;
+        stale <= 1'b0;
         dropped <= 1'b0;
       end else begin
         state <= state_next;
         broken <= broken_next;
+        stale <= stale_next;
         dropped <= dropped_next;
       end
     end
@@ -214,10 +235,10 @@ module tcl_unpacker
     assign word_request[lane] = state == DATA && head_word && !config_packet && !broken && !dropped;
     assign lane_done[lane] = state == DONE || parked || (state == SYNC && broken);
     assign lane_broken[lane] = broken || dropped;
-    assign lane_started[lane] = (state == DATA && !config_packet) || lane_done[lane] || broken || dropped;
+    assign lane_started[lane] = (state == DATA && !config_packet) || state == DONE || parked || dropped
+                                || (broken && !stale);
     assign lane_waiting[lane] = state == DONE;
     assign lane_take[lane] = take;
-    assign lane_adrift[lane] = state == HEADER && fifo_valid[lane] && !header_known;
     assign sector_take[lane] = take && !header_config;
 
     // a packet that the next start word is about to break has no number. a
@@ -333,36 +354,30 @@ module tcl_unpacker
     assign number_match[lane] = sector_number[lane] == sector_number[0];
   end
 
-  // lane alignment after a reset, a wrong header or a sector lost on unequal
-  // numbers. a lane can sync one sector later than the rest, so until a sector
-  // is accepted the lanes holding the older number drop their packets once
-  // their next word is in. the barrier waits for that word as long as the
-  // sender's skew and the crossing can delay it, then decides the sector
+  // lane alignment after a reset. a lane can sync one sector later than the
+  // rest, so until the lanes first agree on a sector number, a done lane whose
+  // next word is in drops its packet while the numbers differ, and for
+  // SETTLE_CYCLES after another lane has dropped one while some lane still
+  // reads. a lane a sector ahead gets its next word only a sector later, when
+  // the others have caught up, so these drops take the packets of the lanes
+  // behind, and of a lane whose number is wrong, whose next packet would
+  // otherwise fill its FIFO while it waits. once every lane is done, the
+  // barrier waits for a lane's next word as long as the sender's skew of two
+  // rx_clk cycles and the crossing can delay it, then decides the sector
   localparam int SETTLE_CYCLES = 8;
 
   logic                   aligning;
-  logic [LANES-1:1]       number_newer;
-  logic [LANES-1:1]       number_older;
-  logic [7:0]             lane_older;
   logic                   numbers_differ;
+  logic [7:0]             drop_ready;
   logic                   realigning;
   logic [3:0]             settle;
+  logic [3:0]             window;
   logic                   track_discard;
 
-  for (genvar lane = 1; lane < LANES; lane++) begin : g_number_order
-    logic [15:0] difference;
-
-    assign difference = sector_number[lane] - sector_number[0];
-    assign number_newer[lane] = number_valid[lane] && !number_match[lane] && !difference[15];
-    assign number_older[lane] = number_valid[lane] && !number_match[lane] && difference[15];
-    assign lane_older[lane] = number_valid[0]
-                              && (number_older[lane] || (number_valid[lane] && number_match[lane] && (|number_newer)));
-  end
-
-  assign lane_older[0] = number_valid[0] && (|number_newer);
   assign numbers_differ = number_valid[0] && (|(number_valid[LANES-1:1] & ~number_match));
-  assign realigning = aligning && numbers_differ
-                      && ((|(lane_done & fifo_valid)) || settle != 4'(SETTLE_CYCLES));
+  assign drop_ready = lane_waiting & fifo_valid & number_valid
+                      & {LANES{numbers_differ || (window != '0 && !(&lane_done))}};
+  assign realigning = aligning && ((numbers_differ && settle != 4'(SETTLE_CYCLES)) || (|drop_ready) || (|discard));
   assign track_discard = |(discard[TRACK_LANES-1:0] & lane_waiting[TRACK_LANES-1:0]);
 
   // the flags act a cycle later, so none is set from numbers that a header taken now replaces
@@ -371,13 +386,21 @@ module tcl_unpacker
       aligning <= 1'b1;
       discard <= '0;
       settle <= '0;
+      window <= '0;
     end else begin
-      aligning <= (aligning && !(barrier && accept)) || (|lane_adrift) || (barrier && numbers_differ);
-      discard <= {LANES{aligning && !(|lane_take)}} & lane_older & lane_waiting & fifo_valid;
+      aligning <= aligning && !(barrier && (&number_valid) && (&number_match));
+      discard <= {LANES{aligning && !(|lane_take)}} & drop_ready;
       if (!(aligning && numbers_differ && (&lane_done))) begin
         settle <= '0;
       end else if (settle != 4'(SETTLE_CYCLES)) begin
         settle <= settle + 4'd1;
+      end
+      if (!aligning) begin
+        window <= '0;
+      end else if (|discard) begin
+        window <= 4'(SETTLE_CYCLES);
+      end else if (window != '0) begin
+        window <= window - 4'd1;
       end
     end
   end
@@ -407,6 +430,23 @@ module tcl_unpacker
       pending_number <= first_number;
     end
   end
+
+  // core cycles since the first header of that sector, against the sender's
+  // skew of two rx_clk cycles (5.12 ns) and the crossing, well short of the
+  // 64 ns that the next sector's headers come later at the earliest
+  localparam int OWED_CYCLES = 16;
+
+  logic [4:0] pending_age;
+
+  always_ff @(posedge clk) begin
+    if (!pending_valid) begin
+      pending_age <= '0;
+    end else if (pending_age != 5'(OWED_CYCLES)) begin
+      pending_age <= pending_age + 5'd1;
+    end
+  end
+
+  assign pending_old = pending_age == 5'(OWED_CYCLES);
 
   // the tracks can be loaded once the track lanes agree, ahead of the cluster lanes
   assign load_ready = rx_rst_n && (&lane_done[TRACK_LANES-1:0]) && !(|lane_broken[TRACK_LANES-1:0])

@@ -1281,6 +1281,19 @@ Commits name the tree that the run used.
      - ---
      - ---
      - :doc:`receive_faults`
+   * - bench-9
+     - top
+     - RTL bench, coverage and mutants with the second receive lane mends
+       (30 of 30 mutants, 19 of 20 in control logic, 100% lines and
+       branches), and the bench on the unpacker of 5bdb43e (five runs fail)
+     - ---
+     - ---
+     - ---
+     - ---
+     - ---
+     - ---
+     - ---
+     - :doc:`receive_faults_2`
 
 First synthesis and the column count are recorded in :doc:`first_synthesis`,
 the cells of each unit in :doc:`unit_cells`,

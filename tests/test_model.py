@@ -568,7 +568,7 @@ def test_numbers_compared_across_the_wrap():
     assert [s.number for s in receiver.sectors] == [2]
 
 
-def test_alignment_ends_at_first_accepted_sector():
+def test_alignment_ends_when_lanes_first_agree():
     tracks, clusters = spanned(128, 2)
     packets = model.sector_packets(2, tracks, clusters)
     packets[6] = [model.header_word(model.SECTOR, 3, 128)] + packets[6][1:5]
@@ -586,6 +586,15 @@ def test_alignment_ends_at_first_accepted_sector():
     stim.sector(30, 1, *spanned(16, 1))
     stim.reset(60)
     assert receive(stim).aligning
+
+    # a sector lost on its counts, with one number on every lane, ends it too
+    tracks, clusters = spanned(128, 5)
+    packets = model.sector_packets(1, tracks, clusters)
+    packets[5] = model.sector_packets(1, tracks, clusters[:-4])[5]
+    stim = stimulus()
+    stim.sector(30, 1, tracks, clusters, packets=packets, expect=make_cases.LOST)
+    receiver = receive(stim)
+    assert receiver.lost_sectors == 1 and not receiver.aligning
 
 
 def test_header_number_fault_before_first_accept_is_lost():
@@ -650,10 +659,14 @@ def test_run_contents(cases):
     assert sum(s.linking.ties for s in cases["random"].receiver.sectors if s.linking) > 0
     counts = {s.track_count for s in cases["random"].receiver.sectors}
     assert {0, 1, 127, 128} <= counts
-    assert cases["rx_reset"].receiver.lost_sectors == 1
+    # the rx reset run's own sector, four wrong headers discarded over an rx
+    # reset, each counted once, six first sectors dropped in alignments, and
+    # a first sector lost and counted before a second one dropped
+    assert cases["rx_reset"].receiver.lost_sectors == 6
+    assert cases["rx_reset"].statuses.count(model.NEVER) == 14
+    assert cases["rx_reset"].statuses[-3:] == [model.MUST] * 3
     assert cases["core_reset"].statuses.count(model.MAY) > 0
-    for name in ("rx_reset", "core_reset"):
-        assert cases[name].statuses.count(model.NEVER) == 2
+    assert cases["core_reset"].statuses.count(model.NEVER) == 2
     framing = cases["reset_framing"]
     assert framing.statuses.count(model.NEVER) == 9
     assert framing.receiver.lost_sectors == 2
@@ -666,10 +679,19 @@ def test_run_contents(cases):
     assert cases["config_after_short"].receiver.lost_sectors == 3
     assert cases["config_after_short"].statuses[-4:] == [model.MUST] * 4
 
+    # forty start words at the earliest edge after a discarded header, twenty
+    # second faulty headers on the discarding lane, twelve pairs of faulty
+    # sector numbers back to back: each faulty sector lost once
+    for name, lost in (("step4", 40), ("short_after_full", 40), ("phi_wrap", 24)):
+        assert cases[name].receiver.lost_sectors == lost
+        assert cases[name].statuses.count(model.NEVER) == lost
+        assert cases[name].statuses[-1] == model.MUST
+
 
 def test_stall_and_phase_runs(cases):
     stalled = cases["link_stall"]
-    assert [end - start + 1 for start, end in stalled.stimulus.stalls] == [117, 273, 157, 589]
+    assert [end - start + 1 for start, end in stalled.stimulus.stalls] == [117, 273, 157, 589, 643]
+    assert stalled.receiver.lost_sectors == 2
     assert stalled.stimulus.drops_counted and stalled.stimulus.drops_required
     assert stalled.statuses.count(model.MAY) > 20
     assert stalled.statuses[-10:] == [model.MUST] * 10
@@ -738,3 +760,100 @@ def test_lane0_ahead_after_release_waits_for_older_lanes():
     assert [(s.number, s.status) for s in receiver.sectors] == [(8, model.MUST), (9, model.MUST)]
     assert receiver.sectors[0].clusters == clusters
     assert receiver.lost_sectors == 0
+
+
+def test_start_word_at_the_barrier_opens_the_next_sector():
+    stim = stimulus()
+    stim.config(10, OPEN)
+    tracks = spanned(128, 3)[0]
+    packets = model.sector_packets(5, tracks, [])
+    packets[6][0] = model.header_word(4, 5, 0)
+    stim.sector(100, 5, tracks, [], packets, expect=make_cases.LOST)
+    stim.sector(125, 6, *spanned(128, 4), skew=[2] + [0] * 7)
+    receiver = receive(stim)
+    assert [s.status for s in receiver.sectors] == [model.NEVER, model.MUST]
+    assert receiver.lost_sectors == 1
+
+
+def test_second_faulty_header_on_the_discarding_lane():
+    for kind in ("type", "number"):
+        stim = stimulus()
+        stim.config(10, OPEN)
+        tracks, clusters = spanned(7, 1)[0], spanned(2, 1)[1]
+        packets = model.sector_packets(5, tracks, clusters)
+        packets[1] = [model.header_word(5, 5, 7)]
+        stim.sector(100, 5, tracks, clusters, packets, expect=make_cases.LOST, skew=[0, 1] + [0] * 6)
+        tracks, clusters = spanned(83, 2)[0], spanned(32, 2)[1]
+        packets = model.sector_packets(6, tracks, clusters)
+        if kind == "type":
+            packets[1][0] = model.header_word(8, 6, 83)
+        else:
+            packets[1][0] = model.header_word(model.SECTOR, 0x1234, 83)
+        skew = [0, 1, 0, 0, 1, 1, 1, 0]
+        stim.sector(140, 6, tracks, clusters, packets, expect=make_cases.LOST, skew=skew,
+                    discarded=(1,) if kind == "type" else ())
+        stim.sector(180, 7, *spanned(128, 3))
+        receiver = receive(stim)
+        assert [s.status for s in receiver.sectors] == [model.NEVER, model.NEVER, model.MUST]
+        assert receiver.lost_sectors == 2
+
+    # a start word that comes OWED_LINES or more after the other lanes' headers
+    # of another number is a later sector's, and waits for their barrier
+    receiver = model.Receiver()
+    receiver.pending_number, receiver.pending_line, receiver.line = 6, 140, 140 + model.OWED_LINES
+    assert receiver.owed(model.header_word(model.SECTOR, 7, 0))
+    assert not receiver.owed(model.header_word(model.SECTOR, 6, 0))
+    receiver.line -= 1
+    assert not receiver.owed(model.header_word(model.SECTOR, 7, 0))
+    assert receiver.owed(model.header_word(model.CONFIG))
+
+
+def test_wrong_numbers_after_a_loss_do_not_align():
+    stim = stimulus()
+    stim.config(10, OPEN)
+    stim.sector(30, 0x01F8, *spanned(128, 1))
+    tracks, clusters = spanned(128, 2)
+    packets = model.sector_packets(0x01FC, tracks, clusters)
+    packets[2][0] = model.header_word(model.SECTOR, 0x03FC, 128)
+    stim.sector(56, 0x01FC, tracks, clusters, packets, expect=make_cases.LOST)
+    tracks, clusters = spanned(128, 3)[0], spanned(100, 3)[1]
+    packets = model.sector_packets(0x0200, tracks, clusters)
+    packets[0][0] = model.header_word(model.SECTOR, 0x115C, 128)
+    stim.sector(82, 0x0200, tracks, clusters, packets, expect=make_cases.LOST)
+    for index in range(3):
+        stim.sector(108 + 26 * index, 0x0204 + 4 * index, *spanned(128, 4 + index))
+    receiver = receive(stim)
+    assert [s.status for s in receiver.sectors] == [model.MUST] + [model.NEVER] * 2 + [model.MUST] * 3
+    assert receiver.lost_sectors == 2
+    assert not receiver.aligning
+
+
+def test_wrong_first_number_after_release_drops_and_aligns():
+    for lane, wrong in ((3, 8), (0, 8), (5, -8), (7, 4)):
+        stim = stimulus()
+        stim.config(10, OPEN)
+        stim.reset(50)
+        tracks, clusters = spanned(125, 1)[0], spanned(53, 1)[1]
+        packets = model.sector_packets(0x100, tracks, clusters)
+        packets[lane][0] = model.header_word(model.SECTOR, 0x100 + wrong, packets[lane][0] & 0xFF)
+        stim.sector(70, 0x100, tracks, clusters, packets, expect=make_cases.DROP)
+        stim.sector(96, 0x104, *spanned(128, 2))
+        stim.sector(123, 0x108, *spanned(128, 3))
+        receiver = receive(stim)
+        assert [(s.number, s.status) for s in receiver.sectors] == [(0x104, model.MUST), (0x108, model.MUST)]
+        assert receiver.lost_sectors == 0
+        assert max(len(lane.pending) for lane in receiver.lanes) == 0
+
+
+def test_rx_reset_after_a_discarded_header_counts_nothing_more():
+    stim = stimulus()
+    stim.config(10, OPEN)
+    tracks, clusters = spanned(128, 1)
+    packets = model.sector_packets(5, tracks, clusters)
+    packets[3][0] = model.header_word(0, 5, 128)
+    stim.sector(30, 5, tracks, clusters, packets, expect=make_cases.LOST)
+    stim.reset(30 + 25 + 157)
+    stim.sector(240, 6, *spanned(128, 2))
+    receiver = receive(stim)
+    assert [s.status for s in receiver.sectors] == [model.NEVER, model.MUST]
+    assert receiver.lost_sectors == 1

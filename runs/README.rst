@@ -1294,6 +1294,39 @@ Commits name the tree that the run used.
      - ---
      - ---
      - :doc:`receive_faults_2`
+   * - tile-r8
+     - tile
+     - the tile's flow again from its floorplan after the flow's comment on scan_en changed (2edba08): the final figures of tile-r7
+     - +16.3
+     - 0
+     - +1.6
+     - 0
+     - 0
+     - ---
+     - ---
+     - :doc:`layout_r12`
+   * - tile-s11
+     - tile
+     - recorded sign-off run on tile-r8 beside the top's layout: SIGNOFF PASS, 27 checks; runs/signoff.csv unchanged
+     - +16.3
+     - 0
+     - +2.0
+     - 0
+     - 0
+     - ---
+     - 9,725
+     - :doc:`layout_r12`
+   * - top-r12
+     - top
+     - the top with the second mends from synthesis (44,421 cells): +0.1 ps and 849 hold buffers after the tree, -11.3 ps with no overflow at global route
+     - -11.3 (global route)
+     - -35.9
+     - +6.0
+     - 0
+     - ---
+     - 44,421 (synthesis)
+     - ---
+     - :doc:`layout_r12`
 
 First synthesis and the column count are recorded in :doc:`first_synthesis`,
 the cells of each unit in :doc:`unit_cells`,

@@ -5,7 +5,10 @@ The unpacker's mends (``runs/receive_faults.rst``) change the top's RTL, so
 the top is laid out again from synthesis. The build folder of rel-2 did not
 survive the machine's replacement, and both levels were built again from an
 empty build folder at commit 2628199 (flow files and RTL as at c5b1b02), the
-flow at twelve threads. The tile's RTL and flow are unchanged.
+flow at twelve threads. The tile's RTL and flow are unchanged. top-r11 was
+stopped in its ECO round and not finished: the second mends of
+``runs/receive_faults_2.rst`` changed the RTL again, and top-r12 lays the top
+out anew (``runs/layout_r12.rst``).
 
 The tile (tile-r7, tile-s10)
 ----------------------------

@@ -1318,12 +1318,12 @@ Commits name the tree that the run used.
      - :doc:`layout_r12`
    * - top-r12
      - top
-     - the top with the second mends from synthesis (44,421 cells): +0.1 ps and 849 hold buffers after the tree, -11.3 ps with no overflow at global route
+     - the top with the second mends from synthesis (44,421 cells): +0.1 ps and 849 hold buffers after the tree, -11.3 ps with no overflow at global route, 0 markers after routing, 18 swaps to +3.0 ps, 1,711 hold buffers; the ECO's whole reroute stopped at 12 M6 shorts from six hold buffers under the tiles' load-bus pins, unchanged for 18 iterations
      - -11.3 (global route)
      - -35.9
      - +6.0
      - 0
-     - ---
+     - 12 (ECO reroute, stopped)
      - 44,421 (synthesis)
      - ---
      - :doc:`layout_r12`

@@ -110,7 +110,10 @@ nets into the tiles' load-bus pins (read on the repaired database
 
 Each buffer sits in the top row of cells under its tile, directly below the
 pin that it drives, and the router reaches the pin by a wire on M6 across the
-tile's ``VDD`` strap. Not tried here: keeping the ECO's hold buffers out of
+tile's ``VDD`` strap. ``delay_pin`` in ``flow/eco_setup.tcl`` places a hold
+buffer at its load pin and legalising moves it into the nearest row, so a
+buffer in front of a tile pin always lands there; of the 1,711 buffers, these
+six were the ones that the router could not connect cleanly. Not tried here: keeping the ECO's hold buffers out of
 the rows just below the tiles' south edge, or placing them away from the
 column of the pin they drive, and then the stage again; nor a reroute of the
 six nets alone. The top of this round has therefore no ECO database, final

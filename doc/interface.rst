@@ -198,9 +198,12 @@ header has a type other than SECTOR on lanes 1 to 7 or other than SECTOR and
 CONFIG on lane 0. The start word that broke a packet is taken as the next
 header. A packet with a header of the wrong type runs to the lane's next start
 word, and the words up to it are discarded; a start word of the wrong type
-begins another such packet. The other lanes go on meanwhile, so the sector of
-that header and every sector decided while the lane discards are lost and
-counted. The lane takes its next start word as a header at once, unless the
+begins another such packet. The other lanes go on meanwhile, and the sector of
+that header is lost and counted. For a sector that the other lanes begin while
+the lane discards, the unpacker waits for the lane's own start word of that
+sector until 16 ``core_clk`` cycles after it took their first header of it.
+The sender's skew and the crossing bring that word well within this time. A
+sector decided without it is lost and counted as well. The lane takes its next start word as a header at once, unless the
 other lanes have already begun a sector and the word is a CONFIG header, or a
 SECTOR header under another number that reaches the unpacker 16 ``core_clk``
 cycles or more after it took their first header of that sector. Such a SECTOR
@@ -208,8 +211,9 @@ header belongs to a later sector, since sectors start at least 64 ns apart;
 one that comes sooner is the lane's own packet of that sector, and its number
 makes the sector lost. In
 that case the lane waits until that sector has been lost and counted, and then
-takes the start word as a header. A start word that arrives as that sector is
-decided is taken as a header of the next sector. A chip sees every fourth
+takes the start word as a header. A start word that reaches the unpacker in
+the cycle in which that sector is decided is taken as a header of the next
+sector. A chip sees every fourth
 sector number of its phi region, and the linker never chooses storage by it.
 The sector number is checked, it aligns the lanes after a reset (see
 `Resets`_), and its 14 low bits go out with the sector's links.

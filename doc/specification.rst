@@ -231,20 +231,23 @@ Each lane parser is in one of four states: SYNC (discarding words up to a
 start word), HEADER, DATA (payload words remaining) and DONE (waiting for the
 other lanes). A parser enters SYNC after a reset, and after a header of the
 wrong type with its packet marked broken. In the second case it counts as
-done, so the barrier decides each sector that the other lanes deliver while it
-discards, and each is lost. A start word of the wrong type keeps it in SYNC
+done for the sector of that packet. Once that sector is decided the parser
+marks the packet as decided (``stale``), so that an rx reset counts no sector
+for it. It then counts as done for the next sector only when ``OWED_CYCLES`` = 16
+cycles have passed since the first header of that sector was taken, because
+its own start word of that sector can come until then. A sector decided
+without it is lost. A start word of the wrong type keeps it in SYNC
 with a new broken packet. At its next other start word such a parser takes
 the header at once, unless the lanes have already begun a sector and the word
 is a CONFIG header, or a SECTOR header under another number and
-``OWED_CYCLES`` = 16 cycles have passed since the first header of that sector
-was taken. It then waits in DONE for the barrier. The sender's skew of two
+``OWED_CYCLES`` cycles have passed since the first header of that sector. It
+then waits in DONE for the barrier. The sender's skew of two
 ``rx_clk`` cycles (5.12 ns) and the crossing bring the lane's own packet of
 that sector well within the 16 cycles, and sectors start at least 64 ns apart,
 so a later sector's header comes well after them. In the barrier's own cycle
 the word is taken at once, since it opens the next sector. The number of the
 begun sector is registered from the first SECTOR header taken after each
-barrier. A parser that discards on over a barrier marks its broken packet as
-decided (``stale``), so that an rx reset counts no sector for it.
+barrier.
 
 Lane 0 may take a CONFIG packet while it waits in DONE, but no SECTOR header.
 A barrier taken while lane 0 runs such a CONFIG packet clears lane 0's marks,

@@ -1133,6 +1133,47 @@ def discard_reset_segment(rng, stimulus, begin):
         number += 1
 
 
+def late_start_segment(rng, stimulus, begin):
+    end = stimulus.config(begin, open_config(rng))
+    number = 0x0090
+
+    # one lane's header of sector N has the wrong type, and that lane's start
+    # word of N+1 comes one or two cycles after the other lanes' headers of
+    # N+1, whose packets are so short that they end before it is read. the
+    # lane must take that word as its own packet of N+1, which then links
+    line = end + 3
+    for index in range(20):
+        if index == 0:
+            lane, late, counts, next_counts = 1, 2, (16, 76), (1, 3)
+        else:
+            lane = rng.randrange(model.LANES)
+            late = rng.randint(1, 2)
+            counts = (rng.randint(0, 60), rng.randint(0, 90))
+            next_counts = (rng.randint(0, 3), rng.randint(0, 4))
+        tracks, _ = spanned_contents(rng, counts[0])
+        _, clusters = spanned_contents(rng, counts[1])
+        packets = model.sector_packets(number, tracks, clusters)
+        packets[lane][0] = model.header_word(12, number, packets[lane][0] & 0xFF)
+        stimulus.sector(line, number, tracks, clusters, packets, expect=LOST, discarded=(lane,))
+        number = (number + 4) & 0xFFFF
+
+        tracks, _ = spanned_contents(rng, next_counts[0])
+        _, clusters = spanned_contents(rng, next_counts[1])
+        skew = [0] * model.LANES
+        skew[lane] = late
+        stimulus.sector(line + 36, number, tracks, clusters, status=model.MUST, skew=tuple(skew))
+        number = (number + 4) & 0xFFFF
+
+        for offset, (track_count, cluster_count) in ((61, (32, 20)), (86, (82, 111))):
+            if index:
+                track_count, cluster_count = random_counts(rng)
+            tracks, _ = spanned_contents(rng, track_count)
+            _, clusters = spanned_contents(rng, cluster_count)
+            stimulus.sector(line + offset, number, tracks, clusters, status=model.MUST)
+            number = (number + 4) & 0xFFFF
+        line += 126
+
+
 # each segment follows its run after a gap, so the run's own part is unchanged
 SEGMENT_GAP = 400
 
@@ -1156,7 +1197,7 @@ RUNS = {
     "core_reset": (1109, lambda rng, stimulus: build_reset(rng, stimulus, core=True), 0),
     "link_stall": (1110, followed_by(followed_by(build_link_stall, stall_reset_segment),
                                      stall_number_segment), 2),
-    "rx_phase": (1111, build_rx_phase, 0),
+    "rx_phase": (1111, followed_by(build_rx_phase, late_start_segment), 20),
     "reset_framing": (1112, followed_by(build_reset_framing, lane0_ahead_segment), 2),
 }
 

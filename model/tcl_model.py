@@ -306,9 +306,16 @@ class Lane:
             return self.packet
         return None
 
-    # a lane that discards after a wrong header counts as done with a broken packet
+    # a lane that discards after a wrong header counts as done with a broken
+    # packet, and once its sector is decided, done for the next one only when
+    # its own start word of that one can no longer come
+    def done(self, receiver):
+        if self.state == DISCARD and self.stale:
+            return receiver.pending_old()
+        return self.finished
+
     @property
-    def done(self):
+    def finished(self):
         return self.state in (DONE, DISCARD) or self.parked is not None
 
     # a sector number that takes part in the alignment, a packet dropped for want
@@ -316,7 +323,7 @@ class Lane:
     @property
     def number(self):
         packet = self.sector_packet
-        if packet is None or self.done and not packet.whole:
+        if packet is None or self.finished and not packet.whole:
             return None
         return packet.number
 
@@ -426,7 +433,7 @@ class Receiver:
                     self.parse(lane, *lane.pending.popleft())
             if self.realign():
                 continue
-            if not all(lane.done for lane in self.lanes) or self.realigning():
+            if not all(lane.done(self) for lane in self.lanes) or self.realigning():
                 return
             self.decide()
 
@@ -442,7 +449,7 @@ class Receiver:
         if not self.aligning:
             return False
         differ = self.numbers_differ()
-        reading = not all(lane.done for lane in self.lanes)
+        reading = not all(lane.done(self) for lane in self.lanes)
         window = self.dropped_line is not None and self.line < self.dropped_line + SETTLE_LINES and reading
         if not differ and not window:
             return False
@@ -480,7 +487,10 @@ class Receiver:
             return False
         if word >> 60 == CONFIG:
             return True
-        return self.line - self.pending_line >= OWED_LINES and word >> 44 & 0xFFFF != self.pending_number
+        return self.pending_old() and word >> 44 & 0xFFFF != self.pending_number
+
+    def pending_old(self):
+        return self.pending_number is not None and self.line - self.pending_line >= OWED_LINES
 
     @staticmethod
     def known(lane, word):

@@ -233,7 +233,10 @@ module tcl_unpacker
 
     assign fifo_pop[lane] = pop;
     assign word_request[lane] = state == DATA && head_word && !config_packet && !broken && !dropped;
-    assign lane_done[lane] = state == DONE || parked || (state == SYNC && broken);
+    // a lane that discards past a barrier is done for a sector that the
+    // others have begun only once its own start word of that sector, within
+    // the sender's skew, can no longer come
+    assign lane_done[lane] = state == DONE || parked || (state == SYNC && broken && (!stale || pending_old));
     assign lane_broken[lane] = broken || dropped;
     assign lane_started[lane] = (state == DATA && !config_packet) || state == DONE || parked || dropped
                                 || (broken && !stale);

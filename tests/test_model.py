@@ -702,7 +702,11 @@ def test_stall_and_phase_runs(cases):
     assert len(steps) == make_cases.PHASE_STEPS - 1
     counts = [(s.track_count, s.cluster_count) for s in phase.receiver.sectors[:5]]
     assert counts == [(32, 128), (128, 128), (32, 128), (128, 128), (128, 128)]
-    assert all(s.status == model.MUST for s in phase.receiver.sectors)
+    sectors = phase.receiver.sectors
+    assert all(s.status == model.MUST for s in sectors[:80])
+    # its segment: a faulty sector in each group of four, the other three linked
+    assert [s.status for s in sectors[80:]] == [model.NEVER, model.MUST, model.MUST, model.MUST] * 20
+    assert phase.receiver.lost_sectors == 20
 
 
 # receive faults whose outcome the interface defines
@@ -857,3 +861,33 @@ def test_rx_reset_after_a_discarded_header_counts_nothing_more():
     receiver = receive(stim)
     assert [s.status for s in receiver.sectors] == [model.NEVER, model.MUST]
     assert receiver.lost_sectors == 1
+
+
+def test_late_start_word_after_a_discarded_sector_links_that_sector():
+    stim = stimulus()
+    stim.config(10, OPEN)
+    tracks, clusters = spanned(16, 1)[0], spanned(76, 1)[1]
+    packets = model.sector_packets(0x90, tracks, clusters)
+    packets[1][0] = model.header_word(12, 0x90, packets[1][0] & 0xFF)
+    stim.sector(30, 0x90, tracks, clusters, packets, expect=make_cases.LOST, discarded=(1,))
+    stim.sector(66, 0x94, spanned(1, 2)[0], spanned(3, 2)[1], skew=[0, 2] + [0] * 6)
+    stim.sector(91, 0x98, spanned(32, 3)[0], spanned(20, 3)[1])
+    stim.sector(116, 0x9C, spanned(82, 4)[0], spanned(111, 4)[1])
+    receiver = receive(stim)
+    assert [(s.number, s.status) for s in receiver.sectors] == [
+        (0x90, model.NEVER), (0x94, model.MUST), (0x98, model.MUST), (0x9C, model.MUST)]
+    assert receiver.lost_sectors == 1
+
+    # a lane that discards past a barrier is done for the next sector only
+    # OWED_LINES after the other lanes' first header of it
+    lane = model.Lane(1)
+    lane.state, lane.stale = model.DISCARD, True
+    receiver = model.Receiver()
+    assert not lane.done(receiver)
+    receiver.pending_number, receiver.pending_line, receiver.line = 0x94, 66, 66 + model.OWED_LINES - 1
+    assert not lane.done(receiver)
+    receiver.line += 1
+    assert lane.done(receiver)
+    lane.stale = False
+    receiver.pending_number = None
+    assert lane.done(receiver)

@@ -1327,6 +1327,20 @@ Commits name the tree that the run used.
      - 44,421 (synthesis)
      - ---
      - :doc:`layout_r12`
+   * - bench-10
+     - top
+     - RTL bench, coverage and mutants with the mend for a late start word
+       after a discarded sector (30 of 30 mutants, 19 of 20 in control logic,
+       100% lines and branches), and the bench on the unpacker of 2edba08
+       (``rx_phase`` fails)
+     - ---
+     - ---
+     - ---
+     - ---
+     - ---
+     - ---
+     - ---
+     - :doc:`receive_faults_3`
 
 First synthesis and the column count are recorded in :doc:`first_synthesis`,
 the cells of each unit in :doc:`unit_cells`,

@@ -1341,6 +1341,28 @@ Commits name the tree that the run used.
      - ---
      - ---
      - :doc:`receive_faults_3`
+   * - tile-s12
+     - tile
+     - recorded sign-off run on tile-r8 beside the top's layout (0808943): SIGNOFF PASS, 27 checks; runs/signoff.csv unchanged
+     - +16.3
+     - 0
+     - +2.0
+     - 0
+     - 0
+     - ---
+     - 9,725
+     - :doc:`layout_r13`
+   * - top-r13
+     - top
+     - the top with the third mend from synthesis (44,395 cells): +0.6 ps and 932 hold buffers after the tree, -34.2 ps with no overflow at global route, 0 markers after routing, 43 swaps to +3.3 ps, 2,597 hold buffers and a whole reroute to 0 violations, the plan's one buffer and whole reroute to 0 violations; eco_check stopped the stage at -1.4 ps hold (FF, two endpoints)
+     - +3.6 (after the plan's reroute and swaps)
+     - 0
+     - -1.4
+     - 0
+     - 0
+     - 44,395 (synthesis)
+     - ---
+     - :doc:`layout_r13`
 
 First synthesis and the column count are recorded in :doc:`first_synthesis`,
 the cells of each unit in :doc:`unit_cells`,

@@ -118,3 +118,7 @@ the rows just below the tiles' south edge, or placing them away from the
 column of the pin they drive, and then the stage again; nor a reroute of the
 six nets alone. The top of this round has therefore no ECO database, final
 stage, sign-off run, flat timing or own checks.
+
+top-r13 (``runs/layout_r13.rst``), on the next mend's RTL, let the same
+stage's reroute run on: it held such shorts from its 6th to its 42nd
+iteration and cleared them at its 62nd, so the stop here came too early.

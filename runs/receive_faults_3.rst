@@ -41,8 +41,8 @@ Bench
 ``rx_phase`` gains a part after its own (the bench takes at most twelve runs,
 and this run steps the phase of ``rx_clk`` against ``core_clk``): twenty
 groups of four sectors. In each, one lane's header of N has type 12 and its
-payload follows (lane 1 with 16 tracks and 76 clusters in the first group, as
-in the fault's first report; random lanes and counts after it). N+1, 36 lines
+payload follows (lane 1 with 16 tracks and 76 clusters in the first group,
+then random lanes and counts). N+1, 36 lines
 later, has 0 to 3 tracks and 0 to 4 clusters, and that lane's header comes
 one or two lines after the others'. N+2 and N+3 follow 25 lines apart.
 
@@ -58,7 +58,7 @@ one or two lines after the others'. N+2 and N+3 follow 25 lines apart.
 
 ``signoff run signoff/tcl_top.toml --only lock,design,bench -j 6`` ran on the
 mended RTL and on a copy of the tree with the unpacker of 2edba08 and the
-same cases; only ``rx_phase`` fails on the old unpacker. The other eleven
+same cases. Only ``rx_phase`` fails on the old unpacker. The other eleven
 runs' cases are unchanged byte for byte (regenerated and compared). The model
 of 2edba08 loses N+1 of the first group (its test
 ``test_late_start_word_after_a_discarded_sector_links_that_sector`` fails

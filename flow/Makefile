@@ -224,7 +224,7 @@ top-cts: $(TOP)/cts.odb
 top-groute: $(TOP)/groute.odb
 top-route: $(TOP)/final.odb
 top-eco-vt: $(TOP)/eco_swaps.txt
-top-eco-repair: $(TOP_ECO)/route.odb
+top-eco-repair: $(TOP_ECO)/repaired.odb
 top-eco: $(TOP_ECO)/eco.odb
 top-eco-clock: $(TOP_CLOCK)/eco.odb
 top-gds: $(TOP)/final.gds
@@ -270,12 +270,12 @@ $(TOP)/eco_swaps.txt: $(TOP)/eco_vt.hash
 # two stages, each with its own digest, so that a change to the plan, its
 # route or its check (or a run stopped in them) starts again from the
 # repaired database and not from the repair session (about 60 to 80 minutes):
-# the repair stage ends with the swapped reroute in eco/route.odb, the plan
-# stage reads it and writes eco/eco.odb. the repair stage's digest names
+# the repair stage ends with the swapped reroute in eco/repaired.odb, the
+# plan stage reads it and writes eco/eco.odb. the repair stage's digest names
 # eco_extract.tcl and eco_vt.tcl as well, which it runs in eco_1/.
 $(TOP)/eco_repair.hash: FORCE $(TOP)/route.odb $(TOP)/eco_swaps.txt $(TILE_VIEWS) eco_apply.py eco_setup.tcl eco_retry.tcl eco_extract.tcl eco_vt.tcl extract.tcl $(FLOW_COMMON) $(TOP_SETTINGS) $(TOP_SDC)
 	$(hash)
-$(TOP_ECO)/route.odb: $(TOP)/eco_repair.hash
+$(TOP_ECO)/repaired.odb: $(TOP)/eco_repair.hash
 	rm -rf $(TOP)/eco_0 $(TOP)/eco_1 $(TOP_ECO)
 	mkdir -p $(TOP)/eco_0 $(TOP_ECO)
 	$(call run,tcl_top,eco_apply,$(python) flow/eco_apply.py build/tcl_top/route.odb build/tcl_top/eco_swaps.txt build/tcl_top/eco_0/route.odb)
@@ -284,20 +284,31 @@ $(TOP_ECO)/route.odb: $(TOP)/eco_repair.hash
 	cp $(TOP)/eco_0/eco.odb $(TOP)/eco_1/route.odb
 	$(call run_in,tcl_top,build/tcl_top/eco_1,eco_extract,$(openroad) flow/eco_extract.tcl)
 	$(call run_in,tcl_top,build/tcl_top/eco_1,eco_vt,$(openroad) flow/eco_vt.tcl)
-	$(call run_in,tcl_top,build/tcl_top/eco_1,eco_apply,$(python) flow/eco_apply.py build/tcl_top/eco_1/route.odb build/tcl_top/eco_1/eco_swaps.txt build/tcl_top/eco/route.odb)
+	$(call run_in,tcl_top,build/tcl_top/eco_1,eco_apply,$(python) flow/eco_apply.py build/tcl_top/eco_1/route.odb build/tcl_top/eco_1/eco_swaps.txt build/tcl_top/eco/repaired.odb)
 	@cat $(TOP)/reports/eco_vt.txt $(TOP)/eco_0/reports/eco_setup.txt $(TOP)/eco_1/reports/eco_vt.txt
 
-# the plan's reroute moves the setup slack as the repair session's did (on
-# rel-2 from +3.9 ps to -8.5 ps after five splits, the hold from -0.8 ps to
-# +1.9 ps), so the threshold swaps run again on it in eco_2/, as in eco_1/,
-# before the check. the reroute stays in eco/routed.odb, so that a check
-# that fails (and removes eco/eco.odb) leaves it to be read.
-$(TOP)/eco.hash: FORCE $(TOP_ECO)/route.odb $(TILE_VIEWS) eco.tcl eco_route.tcl eco_retry.tcl top_eco_route.tcl eco_extract.tcl eco_vt.tcl eco_apply.py eco_check.tcl extract.tcl $(FLOW_COMMON) $(TOP_SETTINGS) $(TOP_SDC)
+# the plan stage. first the hold session (eco_hold.tcl, in eco_h1/) brings
+# endpoints short of the plan's hold margin up to it by threshold swaps in
+# their capture clock's tree, which change no wire, so that the plan buffers
+# only what the swaps cannot mend and the whole top is routed again only for
+# that: on top-r13 the plan's one delay buffer (an endpoint at +2.55 ps) took
+# a whole reroute, which moved hold at FF to -1.4 ps. the plan's reroute
+# moves the setup slack as the repair session's did (on rel-2 from +3.9 ps
+# to -8.5 ps after five splits), so the threshold swaps run again on it in
+# eco_2/, as in eco_1/, and then the hold session again in eco_h2/, which
+# mends what the reroute moved, before the check. the reroute stays in
+# eco/routed.odb, so that a check that fails (and removes eco/eco.odb)
+# leaves it to be read.
+$(TOP)/eco.hash: FORCE $(TOP_ECO)/repaired.odb $(TILE_VIEWS) eco_hold.tcl eco.tcl eco_route.tcl eco_retry.tcl top_eco_route.tcl eco_extract.tcl eco_vt.tcl eco_apply.py eco_check.tcl extract.tcl $(FLOW_COMMON) $(TOP_SETTINGS) $(TOP_SDC)
 	$(hash)
 $(TOP_ECO)/eco.odb: $(TOP)/eco.hash
-	find $(TOP_ECO) -mindepth 1 -maxdepth 1 ! -name route.odb -exec rm -rf {} +
-	rm -rf $(TOP)/eco_2
-	mkdir -p $(TOP_ECO)/reports $(TOP)/eco_2/reports
+	find $(TOP_ECO) -mindepth 1 -maxdepth 1 ! -name repaired.odb -exec rm -rf {} +
+	rm -rf $(TOP)/eco_h1 $(TOP)/eco_2 $(TOP)/eco_h2
+	mkdir -p $(TOP_ECO)/reports $(TOP)/eco_h1/reports $(TOP)/eco_2/reports $(TOP)/eco_h2/reports
+	cp $(TOP_ECO)/repaired.odb $(TOP)/eco_h1/route.odb
+	$(call run_in,tcl_top,build/tcl_top/eco_h1,eco_extract,$(openroad) flow/eco_extract.tcl)
+	$(call run_in,tcl_top,build/tcl_top/eco_h1,eco_hold,$(openroad) flow/eco_hold.tcl)
+	$(call run_in,tcl_top,build/tcl_top/eco_h1,eco_apply,$(python) flow/eco_apply.py build/tcl_top/eco_h1/route.odb build/tcl_top/eco_h1/eco_hold_swaps.txt build/tcl_top/eco/route.odb)
 	$(call run_in,tcl_top,build/tcl_top/eco,eco,$(openroad) flow/eco.tcl)
 	if [ -s $(TOP_ECO)/eco_plan.txt ]; then \
 	  $(call run_in,tcl_top,build/tcl_top/eco,eco_route,$(openroad) flow/top_eco_route.tcl); \
@@ -308,9 +319,12 @@ $(TOP_ECO)/eco.odb: $(TOP)/eco.hash
 	cp $(TOP_ECO)/routed.odb $(TOP)/eco_2/route.odb
 	$(call run_in,tcl_top,build/tcl_top/eco_2,eco_extract,$(openroad) flow/eco_extract.tcl)
 	$(call run_in,tcl_top,build/tcl_top/eco_2,eco_vt,$(openroad) flow/eco_vt.tcl)
-	$(call run_in,tcl_top,build/tcl_top/eco_2,eco_apply,$(python) flow/eco_apply.py build/tcl_top/eco_2/route.odb build/tcl_top/eco_2/eco_swaps.txt build/tcl_top/eco/eco.odb)
+	$(call run_in,tcl_top,build/tcl_top/eco_2,eco_apply,$(python) flow/eco_apply.py build/tcl_top/eco_2/route.odb build/tcl_top/eco_2/eco_swaps.txt build/tcl_top/eco_h2/route.odb)
+	$(call run_in,tcl_top,build/tcl_top/eco_h2,eco_extract,$(openroad) flow/eco_extract.tcl)
+	$(call run_in,tcl_top,build/tcl_top/eco_h2,eco_hold,$(openroad) flow/eco_hold.tcl)
+	$(call run_in,tcl_top,build/tcl_top/eco_h2,eco_apply,$(python) flow/eco_apply.py build/tcl_top/eco_h2/route.odb build/tcl_top/eco_h2/eco_hold_swaps.txt build/tcl_top/eco/eco.odb)
 	$(call run_in,tcl_top,build/tcl_top/eco,eco_check,$(openroad) flow/eco_check.tcl)
-	@cat $(TOP)/eco_2/reports/eco_vt.txt $(TOP_ECO)/reports/eco.txt
+	@cat $(TOP)/eco_h1/reports/eco_hold.txt $(TOP)/eco_2/reports/eco_vt.txt $(TOP)/eco_h2/reports/eco_hold.txt $(TOP_ECO)/reports/eco.txt
 
 # the tiles' clock pins, last stage of the round: the routed wires of the
 # tiles' own clock tree are not symmetric as top_cts.tcl built it (rel-2:
@@ -318,10 +332,13 @@ $(TOP_ECO)/eco.odb: $(TOP)/eco.hash
 # 10 ps that the tile's west-port hold budget assumes), so threshold swaps in
 # that tree bring neighbours within 7 ps where they can (at SS, TT and FF,
 # each in a session of its own), and eco_check.tcl judges the result
-# again at SS and FF. its own digest, so that the plan stage and its reroute
-# are not run again for it. no wire changes, so the router's report of the
-# plan stage stands.
-$(TOP)/eco_clock.hash: FORCE $(TOP_ECO)/eco.odb $(TILE_VIEWS) eco_extract.tcl eco_clock_pins.tcl eco_apply.py eco_check.tcl extract.tcl $(FLOW_COMMON) $(TOP_SETTINGS) $(TOP_SDC)
+# again at SS and FF. a swap there moves hold at the tiles' pins and at the
+# registers that the tiles drive, so the hold session (eco_hold.tcl) runs
+# after the clock pins' swaps, with them made, and leaves the tiles' own tree
+# (clktile_*) and the trunk's balance buffers (clkbal_*) as they are. its
+# own digest, so that the plan stage and its reroute are not run again for
+# it. no wire changes, so the router's report of the plan stage stands.
+$(TOP)/eco_clock.hash: FORCE $(TOP_ECO)/eco.odb $(TILE_VIEWS) eco_extract.tcl eco_clock_pins.tcl eco_hold.tcl eco_apply.py eco_check.tcl extract.tcl $(FLOW_COMMON) $(TOP_SETTINGS) $(TOP_SDC)
 	$(hash)
 $(TOP_CLOCK)/eco.odb: $(TOP)/eco_clock.hash
 	rm -rf $(TOP_CLOCK)
@@ -330,9 +347,11 @@ $(TOP_CLOCK)/eco.odb: $(TOP)/eco_clock.hash
 	cp $(TOP_ECO)/reports/eco_drc.rpt $(TOP_CLOCK)/reports/eco_drc.rpt
 	$(call run_in,tcl_top,build/tcl_top/eco_clock,eco_extract,$(openroad) flow/eco_extract.tcl)
 	$(call run_in,tcl_top,build/tcl_top/eco_clock,eco_clock_pins,$(openroad) flow/eco_clock_pins.tcl)
-	$(call run_in,tcl_top,build/tcl_top/eco_clock,eco_apply,$(python) flow/eco_apply.py build/tcl_top/eco_clock/route.odb build/tcl_top/eco_clock/eco_clock_swaps.txt build/tcl_top/eco_clock/eco.odb)
+	$(call run_in,tcl_top,build/tcl_top/eco_clock,eco_hold,env ECO_HOLD_SWAPS=build/tcl_top/eco_clock/eco_clock_swaps.txt ECO_HOLD_KEEP='clktile_* clkbal_*' $(openroad) flow/eco_hold.tcl)
+	cat $(TOP_CLOCK)/eco_clock_swaps.txt $(TOP_CLOCK)/eco_hold_swaps.txt > $(TOP_CLOCK)/eco_all_swaps.txt
+	$(call run_in,tcl_top,build/tcl_top/eco_clock,eco_apply,$(python) flow/eco_apply.py build/tcl_top/eco_clock/route.odb build/tcl_top/eco_clock/eco_all_swaps.txt build/tcl_top/eco_clock/eco.odb)
 	$(call run_in,tcl_top,build/tcl_top/eco_clock,eco_check,$(openroad) flow/eco_check.tcl)
-	@cat $(TOP_CLOCK)/reports/eco_clock_pins.txt $(TOP_CLOCK)/reports/eco.txt
+	@cat $(TOP_CLOCK)/reports/eco_clock_pins.txt $(TOP_CLOCK)/reports/eco_hold.txt $(TOP_CLOCK)/reports/eco.txt
 
 $(TOP)/fill.hash: FORCE $(TOP_CLOCK)/eco.odb top_fill.tcl $(FLOW_COMMON) $(TOP_SETTINGS)
 	$(hash)

@@ -19,10 +19,11 @@
 # chosen so far, makes them, and lists the tile pins' late rising arrivals,
 # as scripts/flat_timing.tcl reads them, with each remaining LVT buffer of
 # the tree tried alone on its SLVT twin (and the setup slack at SS). this
-# session then keeps the swap that narrows the worst step over the three
-# corners most without taking setup at SS below its floor, and goes on until
-# that step is within the target or no swap narrows it. hold at FF, which a
-# swap in the clock tree moves as well, is judged by eco_check.tcl next.
+# session then keeps the swap that lowers the steps' excess over the target,
+# summed over neighbours and the three corners, most without taking setup at
+# SS below its floor, and goes on until no step is over the target or no
+# swap lowers the excess. hold, which a swap in the clock tree moves as well,
+# is mended by eco_hold.tcl and judged by eco_check.tcl next.
 #
 # the parasitics come from eco_extract.tcl, run just before (one set of RC
 # figures for every corner, as in eco_vt.tcl); the swaps are listed in
@@ -227,6 +228,24 @@ proc corner_worst {measured key} {
   return [list $worst $where]
 }
 
+# the steps' excess over the target, summed over neighbours and corners
+proc corner_excess {measured key} {
+  set excess 0.0
+  foreach corner $::corners {
+    lassign [dict get $measured $corner] tiles base tries
+    if {$key eq ""} {
+      set values [lindex $base 1]
+    } else {
+      set values [lindex [dict get $tries $key] 2]
+    }
+    for {set i 1} {$i < [llength $values]} {incr i} {
+      set step [expr {abs([lindex $values $i] - [lindex $values [expr {$i - 1}]])}]
+      set excess [expr {$excess + max(0.0, $step - $::step_target_ps)}]
+    }
+  }
+  return $excess
+}
+
 proc pins_lines {measured} {
   set lines {}
   foreach corner $::corners {
@@ -258,29 +277,38 @@ foreach line [pins_lines $measured] {
   say $line
 }
 
+# each pass keeps the swap that lowers the steps' excess over the target
+# most, summed over neighbours and corners. a swap can narrow one step only
+# by widening the next one: on top-r14, with tiles 0 and 1 about 13 ps ahead
+# of tiles 2 and 3 and those 11 ps ahead of tiles 4 to 7 (FF), a swap on the
+# branch of tiles 2 and 3 narrowed the worst step and widened the next to
+# 14 ps, so a choice by the worst step alone stopped at 12.8 ps where a
+# swap on the eastern branch first and then on that one narrows both
+set excess [corner_excess $measured ""]
 set pass 0
-while {$step > $step_target_ps && $pass < $max_passes} {
+while {$excess > 0.0 && $pass < $max_passes} {
   incr pass
   set best ""
-  set best_step $step
+  set best_excess [expr {$excess - 0.05}]
   foreach cell [lsort [dict keys [lindex [dict get $measured SS] 2]]] {
-    lassign [corner_worst $measured $cell] trial
+    set trial [corner_excess $measured $cell]
     set slack [lindex [dict get [lindex [dict get $measured SS] 2] $cell] 1]
-    if {$slack >= $setup_floor && $trial < $best_step - 0.05} {
+    if {$slack >= $setup_floor && $trial < $best_excess} {
       set best $cell
-      set best_step $trial
+      set best_excess $trial
     }
   }
   if {$best eq ""} {
-    say "pass $pass: no swap narrows the worst step"
+    say "pass $pass: no swap lowers the steps' excess over the target"
     break
   }
   set master [lindex [dict get [lindex [dict get $measured SS] 2] $best] 0]
   lappend chosen [list $best $master]
   set measured [measure $chosen]
   lassign [corner_worst $measured ""] step where
+  set excess [corner_excess $measured ""]
   set setup [lindex [dict get $measured SS] 1 0]
-  say "pass $pass: swap $best to $master, worst step [format %.1f $step] ps ($where), setup [format %.1f $setup] ps"
+  say "pass $pass: swap $best to $master, worst step [format %.1f $step] ps ($where), excess [format %.1f $excess] ps, setup [format %.1f $setup] ps"
 }
 
 say "after worst_step_ps [format %.1f $step] ($where) setup_wns_ps [format %.1f $setup] swaps [llength $chosen]"

@@ -1363,6 +1363,39 @@ Commits name the tree that the run used.
      - 44,395 (synthesis)
      - ---
      - :doc:`layout_r13`
+   * - tile-r9
+     - tile
+     - the tile's flow from synthesis in an empty build folder (9e8275b): the final figures of tile-r8
+     - +16.3
+     - 0
+     - +1.6
+     - 0
+     - 0
+     - 69,287 (synthesis)
+     - ---
+     - :doc:`layout_r14`
+   * - tile-s13
+     - tile
+     - recorded sign-off run on tile-r9 beside the top's layout: SIGNOFF PASS, 27 checks; runs/signoff.csv unchanged
+     - +16.3
+     - 0
+     - +2.0
+     - 0
+     - 0
+     - ---
+     - 9,725
+     - :doc:`layout_r14`
+   * - top-r14
+     - top
+     - the top from synthesis in an empty build folder (44,395 cells), every stage to the plan as top-r13; the hold session's one clock-tree swap lifts the one endpoint under the 3 ps margin, so the plan makes no edit and nothing is routed again; eco_check passes; the clock-pin stage's six swaps bring the tiles' clock pins within 9.3 ps (02a4985); final database
+     - +4.1
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - 44,395 (synthesis)
+     - ---
+     - :doc:`layout_r14`
 
 First synthesis and the column count are recorded in :doc:`first_synthesis`,
 the cells of each unit in :doc:`unit_cells`,

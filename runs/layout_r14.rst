@@ -316,6 +316,11 @@ ran on the final database beside flat timing:
 - parasitics: 3 of 3 items passed;
 - corners: 14 of 14 items passed.
 
+The gate-level check alone (``signoff run signoff/tcl_top.toml --only
+gatesim -j 4 --out build/signoff/tcl_top_gatesim``, 259 s) passed 24 of
+24 items: each of the twelve bench runs passes on the synthesised and on the
+final netlist from three random starts and from all ones.
+
 In the ``scan_enable`` mode at SS, ``scan_en`` reaches its latest load,
 tile 7's ``scan_en`` pin, 3.61 ns after the port through the top's buffer
 tree, and tile 7's view asks 1.45 ns of setup there, so the path needs

@@ -314,7 +314,20 @@ ran on the final database beside flat timing:
   mode, ``func``, ``shift`` and ``scan_enable``, at every corner);
 - electrical: 19 of 19 items passed;
 - parasitics: 3 of 3 items passed;
-- corners: 14 of 14 items passed.
+- corners: 14 of 14 items passed;
+- exceptions: 3 of 3 items passed;
+- clocks: 24 of 24 items passed (the tree, edges, and the registers at
+  ports near their mean arrival as the top's view sees them, with the
+  tiles as their views);
+- constrained: 26 of 26 items passed;
+- sdc: 30 of 30 items passed.
+
+It ended SIGNOFF PARTIAL (8 checks passed, the others not run) in 3,250 s,
+with setup slack +4.13 ps and hold slack +4.13 ps, 113,330 timed endpoints
+and 16 exceptions over 47,685 endpoints. Its clocks check reads the top's
+port registers against the top's own mean, which the tiles' registers do
+not enter; flat timing reads them against the mean over both levels, and
+that is where func SS misses (above).
 
 The gate-level check alone (``signoff run signoff/tcl_top.toml --only
 gatesim -j 4 --out build/signoff/tcl_top_gatesim``, 259 s) passed 24 of
@@ -325,6 +338,4 @@ In the ``scan_enable`` mode at SS, ``scan_en`` reaches its latest load,
 tile 7's ``scan_en`` pin, 3.61 ns after the port through the top's buffer
 tree, and tile 7's view asks 1.45 ns of setup there, so the path needs
 5.06 ns of the 10 ns shift period that the interface gives it (slack
-+4.94 ns; tile 0 +5.09 ns next). The group's clocks, sdc, constrained and
-exceptions checks had not ended when the session had to land, and the run
-was stopped there.
++4.94 ns; tile 0 +5.09 ns next).

@@ -292,7 +292,17 @@ tiles' clocks earlier by 10.5 to 38.1 ps at SS (tile 4 from 360.4 to
 registers kept their arrivals. Release 1.0 read 48.9 ps at FF, with two
 such swaps. A mend has to bring the latest of the top's port registers
 earlier, or the tiles later, without widening the tiles' steps; none has
-been tried.
+been tried. A probe in a scratch folder (the flat session's set-up at SS,
+the registers on the paths from ``hit_in_*`` and ``link_ready`` and to
+``hit_out_*``, ``link_valid``, ``link_data*`` and ``lost_sectors*``,
+ranked by the clock pin's late rising arrival) put the collector's
+link-side registers last: ``u_collector.in_flight[3]_reg`` (leaf
+``clkleaf_390``), ``link_valid_reg`` (``clkleaf_486``), the read pointer
+(``clkleaf_407``, ``clkleaf_418``, ``clkleaf_406``) and ``link_data`` bits
+(``clkleaf_475``, ``clkleaf_448``, ``clkleaf_456``), all at the east end of
+the top's tree. Its arrivals read up to 656.5 ps, above the flat script's
+615.2 ps, since it reads the pin's arrival where the script reads its own
+latency measure, so only its order is taken from it.
 
 Sign-off
 --------

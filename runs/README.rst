@@ -1402,3 +1402,7 @@ the cells of each unit in :doc:`unit_cells`,
 the project's own checks, their results and their bad inputs in
 :doc:`own_checks`, and the tile ECO stage's stops, each fired on a bad copy of
 tile-r2, in :doc:`tile_eco_stops`.
+The top's reset crossings in the ``scan_enable`` mode, the crossings check
+alone on top-r15's placed database with the reset entry naming func alone
+(FAIL, four unlisted crossings) and naming both modes (PASS), are in
+:doc:`reset_crossings`.

@@ -64,10 +64,12 @@ scheme = "qualified"
 from = ["g_lane*.u_fifo.g_entry*.entry_word*"]
 reason = "FIFO entries read in the core domain only once the synchronized write pointer covers them"
 
+# the scan_enable mode holds scan_en at 0 here ([[inserted]]), so its resets
+# reach the same synchronizers as in func; shift is not searched
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "rx_rst_n"]
-modes = ["func"]
+modes = ["func", "scan_enable"]
 reason = "each reset reaches only two-stage synchronizers, one per domain and reset"
 
 [[inserted]]

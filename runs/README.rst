@@ -1404,5 +1404,5 @@ the project's own checks, their results and their bad inputs in
 tile-r2, in :doc:`tile_eco_stops`.
 The top's reset crossings in the ``scan_enable`` mode, the crossings check
 alone on top-r15's placed database with the reset entry naming func alone
-(FAIL, four unlisted crossings) and naming both modes (PASS), are in
-:doc:`reset_crossings`.
+(FAIL, four unlisted crossings) and naming both modes (PASS, on the placed
+and on the final database), are in :doc:`reset_crossings`.

@@ -74,3 +74,13 @@ folder ``build/signoff/tcl_top_crossings``) on top-r15's final database:
 
 The check names the shift mode as not searched (it only shifts the
 chains) and takes ``scan_en`` and every ``scan_in`` as 0.
+
+The make's whole sign-off run of the top (top-s15, the committed
+configuration, ``-j 10``) was stopped at about 52 minutes, before its end,
+so it has no verdict. By then its crossings check had passed 8 of 8 as
+above, and lock, size, design, structure, equiv, coverage, bench, gatesim
+(24 of 24), placement, grid, mutants, rtl, lvs, drc and macros had passed;
+none had failed, and routing, power, ir, the timing group, goals and levels
+had not ended. Flat timing beside it failed again in func at SS on the
+top's ``core_clk`` port registers (58.5 ps from the clock's mean over both
+levels, limit 50) and passed in func at TT and FF.

@@ -76,7 +76,7 @@ The check names the shift mode as not searched (it only shifts the
 chains) and takes ``scan_en`` and every ``scan_in`` as 0.
 
 The make's whole sign-off run of the top (top-s15, the committed
-configuration, ``-j 10``) was stopped at about 52 minutes, before its end,
+configuration, ``-j 10``) was stopped about 55 minutes in, before its end,
 so it has no verdict. By then its crossings check had passed 8 of 8 as
 above, and lock, size, design, structure, equiv, coverage, bench, gatesim
 (24 of 24), placement, grid, mutants, rtl, lvs, drc and macros had passed;

@@ -21,7 +21,7 @@ below for comparison, held the earlier tile of run tile-r2 (105.624 um by
 157.410 um) on a die of 944.136 um by 213.570 um, and had neither the load
 nor the result stages.
 
-Both levels are signed off: tile-s5 and tile-s6 end in SIGNOFF PASS with 27
+Those runs are signed off: tile-s5 and tile-s6 end in SIGNOFF PASS with 27
 checks passed, and top-s9 in SIGNOFF PASS with 29. Flat timing of both
 levels meets setup and hold in every mode and corner (hold +3.2 ps at FF,
 ``runs/flat_timing.rst``), now that the tile's views carry the derates in
